@@ -67,7 +67,7 @@ module rstore_tracker #(
   logic allowed;
   logic [ENTRIES-1:0] eligible_prefix;
   logic [ENTRIES-1:0] pick;
-  logic [15:0] entry_field [ENTRIES];
+  logic [ENTRIES-1:0][15:0] entry_field;
   logic [15:0] pick_field;
   logic [9:0] pick_word;
   logic [5:0] pick_slot;
@@ -124,11 +124,12 @@ module rstore_tracker #(
     return index[0];
   endfunction
 
-  function automatic logic [15:0] first_field(input logic [ENTRIES-1:0] bits, input logic [15:0] field [ENTRIES]);
+  function automatic logic [15:0] first_field(input logic [ENTRIES-1:0] bits, input logic [ENTRIES-1:0][15:0] field);
     logic [ENTRIES-1:0] any;
     logic [15:0] value [ENTRIES];
     any = bits;
-    value = field;
+    for (int i = 0; i < ENTRIES; i++)
+      value[i] = field[i];
     for (int level = 0; level < 6; level++) begin
       for (int n = 0; n < (ENTRIES >> (level + 1)); n++) begin
         value[n] = any[2*n] ? value[2*n] : value[2*n+1];
