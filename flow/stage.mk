@@ -14,9 +14,16 @@ export SCAN_FROM SCAN_TO SCAN_CHAINS
 FLOW_THREADS ?= 4
 STAGE_SCRIPT ?= $(FLOW_DIR)/scripts/$(STAGE).tcl
 export CHECK_DB CHECK_LEGAL
+export GDS_FILES GDS_LAYER_MAP KLAYOUT_TECH_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM
 
 .PHONY: run
 run:
 	mkdir -p $(LEVEL_OUT)/logs
 	openroad -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(LEVEL_OUT)/logs/$(LOG_NAME).log $(STAGE_SCRIPT)
+
+# Stream the final DEF to GDS
+.PHONY: gds
+gds:
+	mkdir -p $(LEVEL_OUT)/logs
+	$(FLOW_DIR)/scripts/gds.sh $(LEVEL_OUT) $(DESIGN_NAME) "$(EXTRA_GDS)"

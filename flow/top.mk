@@ -7,23 +7,27 @@ TOP_FILES := $(TOP_CONFIG) $(addprefix flow/top/,outline.tcl macros.tcl pins.tcl
 SLICE_VIEWS := $(SLICE_OUT)/rstore_slice.lef $(SLICE_OUT)/rstore_slice_slow.lib $(SLICE_OUT)/rstore_slice_fast.lib \
   $(SLICE_OUT)/rstore_slice_typical.lib
 SLICE_VIEW_STAGE = $(FLOW_STAGE) CONFIG=$(SLICE_CONFIG) STAGE_SCRIPT=$(abspath flow/top/slice_views.tcl) \
-  SLICE_DB=3_place.odb
+  SLICE_DB=final.odb SLICE_SPEF=final.spef
 
 .PHONY: abstract-slice synth-top floorplan-top place-top congestion-top
 
 # Slice abstract and one timing view per corner
 abstract-slice: $(SLICE_VIEWS)
 
-$(SLICE_OUT)/rstore_slice.lef: $(SLICE_OUT)/3_place.odb flow/top/slice_views.tcl
+# The abstract keeps its date when its content is unchanged, so the top is not floorplanned again for nothing.
+$(SLICE_OUT)/rstore_slice.lef: $(SLICE_OUT)/final.odb flow/top/slice_views.tcl
+	if [ -f $@ ]; then cp -p $@ $@.old; fi
 	$(SLICE_VIEW_STAGE) SLICE_VIEW=lef LOG_NAME=views_lef
+	if [ -f $@.old ] && cmp -s $@ $@.old; then mv $@.old $@; else rm -f $@.old; fi
 
-$(SLICE_OUT)/rstore_slice_%.lib: $(SLICE_OUT)/3_place.odb flow/top/slice_views.tcl flow/sdc/rstore_slice.sdc
+$(SLICE_OUT)/rstore_slice_%.lib: $(SLICE_OUT)/final.odb flow/top/slice_views.tcl flow/sdc/rstore_slice.sdc
 	$(SLICE_VIEW_STAGE) SLICE_VIEW=$* LOG_NAME=views_$*
 
 # Top synthesis with the slices as black boxes
 synth-top: $(TOP_OUT)/synth.v
 
-$(TOP_OUT)/synth.v: $(FLOW_RTL) flow/synth.tcl $(TOP_CONFIG) flow/sdc/rstore.sdc $(SLICE_OUT)/rstore_slice_slow.lib
+# The slice's view gives synthesis only its ports, so a new view alone does not start it again.
+$(TOP_OUT)/synth.v: $(FLOW_RTL) flow/synth.tcl $(TOP_CONFIG) flow/sdc/rstore.sdc | $(SLICE_OUT)/rstore_slice_slow.lib
 	$(FLOW_ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) do-yosys-canonicalize do-yosys
 	mkdir -p $(@D)/reports
 	cp $(FLOW_WORK)/orfs/reports/asap7/rstore/base/synth_stat.txt $(@D)/reports/synth_stat.txt
@@ -82,3 +86,41 @@ congestion-top: $(TOP_OUT)/reports/3_place_band.txt
 $(TOP_OUT)/reports/3_place_band.txt: $(TOP_OUT)/3_place.odb flow/top/congestion.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE_SCRIPT=$(abspath flow/top/congestion.tcl) REPORT_DB=3_place.odb \
 	  LOG_NAME=3_congestion
+
+# Top clock tree, then repair in each mode on it
+.PHONY: cts-top route-top final-top
+
+cts-top: $(TOP_OUT)/4_cts.odb
+
+$(TOP_OUT)/4_1_cts.odb: $(TOP_OUT)/3_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS) flow/top/backend.mk $(SLICE_VIEWS)
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=cts LOG_NAME=4_1_cts
+
+$(TOP_OUT)/4_2_repair_mbist.odb: $(TOP_OUT)/4_1_cts.odb flow/scripts/repair_cts.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=repair_cts SIGNOFF_MODE=mbist \
+	  REPAIR_FROM=4_1_cts.odb REPAIR_TO=4_2_repair_mbist.odb LOG_NAME=4_2_repair_mbist
+
+$(TOP_OUT)/4_3_repair_shift.odb: $(TOP_OUT)/4_2_repair_mbist.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=repair_cts SIGNOFF_MODE=shift \
+	  REPAIR_FROM=4_2_repair_mbist.odb REPAIR_TO=4_3_repair_shift.odb LOG_NAME=4_3_repair_shift
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_3_repair_shift.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=repair_cts SIGNOFF_MODE=func \
+	  REPAIR_FROM=4_3_repair_shift.odb REPAIR_TO=4_cts.odb LOG_NAME=4_4_repair_func
+
+# Top routing
+route-top: $(TOP_OUT)/5_2_route.odb
+
+$(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb flow/scripts/global_route.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=global_route FLOW_THREADS=$(ROUTE_THREADS) LOG_NAME=5_1_grt
+
+$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=detail_route FLOW_THREADS=$(ROUTE_THREADS) LOG_NAME=5_2_route
+
+# Top fill, final database and GDS with the slices' layout
+final-top: $(TOP_OUT)/final.gds
+
+$(TOP_OUT)/final.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/finish.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=finish LOG_NAME=6_finish
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds flow/scripts/gds.sh
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) gds

@@ -133,11 +133,18 @@ module rstore_assembler #(
         entry_valid_q[e] <= 1'b0;
     end
 
+    // Reset the last flag with the valid bit
+    // drn_last is a control output, so it must be known from reset on, before the entry is first loaded.
     always_ff @(posedge clk) begin
-      if (load && (write_q == 1'(e))) begin
-        entry_data_q[e] <= line_q[head_slot];
+      if (rst)
+        entry_last_q[e] <= 1'b0;
+      else if (load && (write_q == 1'(e)))
         entry_last_q[e] <= (head_q == last_line);
-      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load && (write_q == 1'(e)))
+        entry_data_q[e] <= line_q[head_slot];
     end
   end
 

@@ -56,7 +56,7 @@ if {$mode eq "shift"} {
 # at 1 in mbist times the functional and the test paths into the macros separately. The value goes on the flop's
 # own output, because synthesis feeds the steering muxes from copies of it and not from the kept net.
 if {$mode ne "shift"} {
-  set bist_select [get_cells -hierarchical {*.bist_sel_q$*}]
+  set bist_select [get_cells {*.bist_sel_q$*}]
   if {[llength $bist_select] != 9} {
     error "rstore.sdc: expected 9 bist_sel_q flops, found [llength $bist_select]"
   }

@@ -46,6 +46,9 @@ export PIN_LAYER_VERTICAL = M5
 export PLACE_DENSITY = 0.62
 export SETUP_TARGET_PS = -42
 
+# Clock tree and routing
+include $(LEVEL_DIR)/backend.mk
+
 # Checks
 export PIN_NORTH = in_* cfg_* bist_start clk rst_n test_mode scan_en scan_in*
 export PIN_SOUTH = out_* done_* evt_* busy bist_done bist_fail bist_fail_ram* scan_out*

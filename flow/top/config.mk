@@ -56,6 +56,9 @@ export PIN_LAYER_VERTICAL = M5
 export PLACE_DENSITY = 0.62
 export SETUP_TARGET_PS = -42
 
+# Clock tree and routing
+include $(LEVEL_DIR)/backend.mk
+
 # Checks
 export PIN_NORTH = ing_* crd_*
 export PIN_SOUTH = drn_* clk rst_n

@@ -22,6 +22,7 @@ foreach lib [concat $libs $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(LEVEL_OUT)/$::env(SLICE_DB)
+set ::clock_tree_built [expr {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""}]
 puts "slice_views: $view view from $::env(SLICE_DB)"
 
 # Write the abstract
@@ -44,14 +45,21 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$macro]
 }
 
-# Estimate wires on the placed cells
-source $::env(SET_RC_TCL)
-set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
-estimate_parasitics -placement
+# Read the extracted wires, or estimate them on a placed slice
+if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(LEVEL_OUT)/$::env(SLICE_SPEF)
+  set_propagated_clock [all_clocks]
+  puts "slice_views: parasitics from $::env(SLICE_SPEF), clock propagated"
+} else {
+  source $::env(SET_RC_TCL)
+  set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  puts "slice_views: placed slice, wires estimated, clock ideal"
+}
 
 # Write the timing model
-# The clock is still ideal in a placed slice, so the view carries no insertion delay yet.
-set_clock_latency -source 0 [all_clocks]
+# With the tree built, its insertion delay is part of every arc from and to the clock.
 set liberty $::env(LEVEL_OUT)/rstore_slice_$view.lib
 write_timing_model -library_name rstore_slice_$view -cell_name rstore_slice $liberty
 puts "slice_views: wrote $liberty"

@@ -1,0 +1,18 @@
+# Detailed route
+
+source $::env(FLOW_DIR)/scripts/read_views.tcl
+read_db $::env(LEVEL_OUT)/5_1_grt.odb
+set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
+
+# Route on the global guides
+file mkdir $::env(LEVEL_OUT)/reports
+detailed_route -output_drc $::env(LEVEL_OUT)/reports/5_2_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $::env(TOP_SIGNAL_LAYER) -droute_end_iter 64 -verbose 1
+
+# Check antennas and opens
+# The kit's technology file has no antenna rules, so the check can only confirm that.
+check_antennas -report_file $::env(LEVEL_OUT)/reports/5_2_antenna.rpt
+if {![design_is_routed]} {
+  error "detail_route: nets left unrouted"
+}
+write_db $::env(LEVEL_OUT)/5_2_route.odb

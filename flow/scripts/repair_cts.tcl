@@ -1,0 +1,35 @@
+# Repair one timed mode on the built tree
+
+source $::env(FLOW_DIR)/scripts/read_corners.tcl
+source $::env(FLOW_DIR)/scripts/level_checks.tcl
+read_db $::env(LEVEL_OUT)/$::env(REPAIR_FROM)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the constraints against the built tree
+# With the tree built, the port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+check_constrained
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Repair setup, then hold at both corners
+# Shift runs at 200 MHz, so only its hold needs repair.
+if {$::env(SIGNOFF_MODE) ne "shift"} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+
+# Legalize
+detailed_placement
+check_legal
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(LEVEL_OUT)/$::env(REPAIR_TO)

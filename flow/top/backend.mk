@@ -1,0 +1,20 @@
+# Top settings from the clock tree on
+
+# Corners for the clock tree and later stages
+# Each corner reads the slice view written for it alone.
+export SLOW_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(SLICE_OUT)/rstore_slice_slow.lib
+export FAST_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(SLICE_OUT)/rstore_slice_fast.lib
+
+# Clock tree
+# The slices stay sinks of the tree, which balances the top's registers against the insertion delay that their
+# views carry. The FIFO SRAMs are hung on the register tree.
+export CTS_SRAMS = fakeregfile_64x64
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 40
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS = 4
+
+# Routing
+export ROUTE_ADJUSTMENT = 0.25
+export EXTRA_GDS = $(SLICE_OUT)/final.gds
