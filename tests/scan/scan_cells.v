@@ -33,6 +33,39 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   always @(posedge CLK) QN <= SE ? ~SI : ~D;
 endmodule
 
+// Reset synchroniser flops
+// The top keeps these plain and off the chains, so they need models only to build. Repair can resize them.
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN) QN <= 1'b1;
+    else if (!SETN) QN <= 1'b0;
+    else QN <= ~D;
+endmodule
+
 // Clock gate
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
