@@ -31,6 +31,33 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
+# Move each clock gate to the registers that it gates
+# Placement leaves a gate beside its enable logic, up to 40 um from its registers, and the tree then starts its
+# gated branch at the registers. The one-drive gate cannot drive that wire: after global routing its output slew
+# reached 300 ps and its delay 170 ps. The enable path has the slack for the distance instead.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {!$sinks} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr moved
+}
+detailed_placement
+check_legal
+puts "cts: $moved clock gates moved to the centre of their registers"
+
 # Build the tree
 set buffers $::env(CTS_BUFFERS)
 clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \

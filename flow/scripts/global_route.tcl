@@ -23,7 +23,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+# Buffers are never removed, because the hold buffers of shift and mbist look like slack to func.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 
 # Route the repaired nets again

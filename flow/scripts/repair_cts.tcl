@@ -21,8 +21,9 @@ repair_design
 
 # Repair setup, then hold at both corners
 # Shift runs at 200 MHz, so only its hold needs repair.
+# Buffers are never removed, because a buffer on a slow path here can be another mode's hold buffer.
 if {$::env(SIGNOFF_MODE) ne "shift"} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 

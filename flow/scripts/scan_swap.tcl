@@ -16,17 +16,13 @@ if {$scan_enable eq "NULL" || $test_mode eq "NULL"} {
 # Swap plain flops for scan flops of the same drive and threshold
 # odb swaps only masters with the same pins, so each flop is rebuilt under its own name on the same nets.
 # SI sits on scan_en until flow/scan/stitch.tcl links the chains after global placement.
-# The reset synchroniser flops stay plain, so that no chain starts or ends on them.
+# Only flops without a reset are swapped. The reset synchronisers' two stages reset asynchronously, which no scan
+# flop can, so they stay plain and off every chain.
 set swapped 0
-set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} continue
   set name [$inst getName]
-  if {[regexp {\.(sync_q|settle_q)\[} $name]} {
-    lappend kept $name
-    continue
-  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "scan_swap: no SDFHx${drive}_ASAP7_75t_$vt for $name"
@@ -46,10 +42,7 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect $scan_enable
   incr swapped
 }
-puts "scan_swap: $swapped flops swapped, [llength $kept] synchroniser flops kept plain"
-foreach name $kept {
-  puts "scan_swap:   kept $name"
-}
+puts "scan_swap: $swapped flops swapped"
 
 # Move the test input of inferred clock gates to test_mode
 # Synthesis ties it low, which would stop every gated register while shifting.
@@ -90,9 +83,8 @@ foreach net $released {
 
 # Refuse a plain flop left behind
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match DFFHQN* [[$inst getMaster] getName]] && $name ni $kept} {
-    error "scan_swap: $name is still a plain flop"
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    error "scan_swap: [$inst getName] is still a plain flop"
   }
 }
 

@@ -15,4 +15,6 @@ export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS = 8
 
 # Routing
-export ROUTE_ADJUSTMENT = 0.25
+# At 0.25 the global router found no overflow at 24% use, yet sent nets across the macro column in the middle
+# around it, a two-pin net of 21 um took 130 um and the worst path lost 280 ps. At 0.10 that net runs straight.
+export ROUTE_ADJUSTMENT = 0.10
