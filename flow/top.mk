@@ -6,8 +6,8 @@ TOP_FILES := $(TOP_CONFIG) $(addprefix flow/top/,outline.tcl macros.tcl pins.tcl
   $(FLOW_SCRIPTS)
 SLICE_VIEWS := $(SLICE_OUT)/rstore_slice.lef $(SLICE_OUT)/rstore_slice_slow.lib $(SLICE_OUT)/rstore_slice_fast.lib \
   $(SLICE_OUT)/rstore_slice_typical.lib
-SLICE_VIEW_STAGE = $(FLOW_STAGE) CONFIG=$(SLICE_CONFIG) STAGE_SCRIPT=$(abspath flow/top/slice_views.tcl) \
-  SLICE_DB=final.odb SLICE_SPEF=final.spef
+SLICE_VIEW_STAGE = $(FLOW_STAGE) CONFIG=$(SLICE_CONFIG) STAGE_SCRIPT=$(abspath flow/scripts/views.tcl) \
+  VIEW_DB=final.odb VIEW_SPEF=final.spef
 
 .PHONY: abstract-slice synth-top floorplan-top place-top congestion-top
 
@@ -15,13 +15,13 @@ SLICE_VIEW_STAGE = $(FLOW_STAGE) CONFIG=$(SLICE_CONFIG) STAGE_SCRIPT=$(abspath f
 abstract-slice: $(SLICE_VIEWS)
 
 # The abstract keeps its date when its content is unchanged, so the top is not floorplanned again for nothing.
-$(SLICE_OUT)/rstore_slice.lef: $(SLICE_OUT)/final.odb flow/top/slice_views.tcl
+$(SLICE_OUT)/rstore_slice.lef: $(SLICE_OUT)/final.odb flow/scripts/views.tcl
 	if [ -f $@ ]; then cp -p $@ $@.old; fi
-	$(SLICE_VIEW_STAGE) SLICE_VIEW=lef LOG_NAME=views_lef
+	$(SLICE_VIEW_STAGE) TIMING_VIEW=lef LOG_NAME=views_lef
 	if [ -f $@.old ] && cmp -s $@ $@.old; then mv $@.old $@; else rm -f $@.old; fi
 
-$(SLICE_OUT)/rstore_slice_%.lib: $(SLICE_OUT)/final.odb flow/top/slice_views.tcl flow/sdc/rstore_slice.sdc
-	$(SLICE_VIEW_STAGE) SLICE_VIEW=$* LOG_NAME=views_$*
+$(SLICE_OUT)/rstore_slice_%.lib: $(SLICE_OUT)/final.odb flow/scripts/views.tcl flow/sdc/rstore_slice.sdc
+	$(SLICE_VIEW_STAGE) TIMING_VIEW=$* LOG_NAME=views_$*
 
 # Top synthesis with the slices as black boxes
 synth-top: $(TOP_OUT)/synth.v
@@ -124,3 +124,53 @@ $(TOP_OUT)/final.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/finish.tcl
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds flow/scripts/gds.sh
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) gds
+
+# Bump feed points for the top's IR analysis, written into the top's sign-off configuration
+.PHONY: bumps-top
+bumps-top: $(TOP_OUT)/2_floorplan.odb flow/top/bumps.tcl
+	BUMP_DB=2_floorplan.odb BUMP_TOML=$(abspath signoff/rstore_bumps.toml) $(FLOW_STAGE) CONFIG=$(TOP_CONFIG) \
+	  STAGE_SCRIPT=$(abspath flow/top/bumps.tcl) LOG_NAME=bumps
+
+# Top abstract and timing views, for the parent chip
+TOP_VIEW_STAGE = $(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE_SCRIPT=$(abspath flow/scripts/views.tcl) \
+  VIEW_DB=final.odb VIEW_SPEF=final.spef
+.PHONY: abstract-top
+abstract-top: $(TOP_OUT)/rstore.lef $(TOP_OUT)/rstore_slow.lib $(TOP_OUT)/rstore_fast.lib $(TOP_OUT)/rstore_typical.lib
+
+$(TOP_OUT)/rstore.lef: $(TOP_OUT)/final.odb flow/scripts/views.tcl
+	$(TOP_VIEW_STAGE) TIMING_VIEW=lef LOG_NAME=views_lef
+
+$(TOP_OUT)/rstore_%.lib: $(TOP_OUT)/final.odb flow/scripts/views.tcl flow/sdc/rstore.sdc $(SLICE_VIEWS)
+	$(TOP_VIEW_STAGE) TIMING_VIEW=$* LOG_NAME=views_$*
+
+# Constraints of each mode as plain SDC
+$(TOP_OUT)/rstore_%.sdc: $(TOP_OUT)/final.odb flow/scripts/views.tcl flow/sdc/rstore.sdc
+	$(TOP_VIEW_STAGE) TIMING_VIEW=sdc_$* LOG_NAME=views_sdc_$*
+
+$(SLICE_OUT)/rstore_slice_%.sdc: $(SLICE_OUT)/final.odb flow/scripts/views.tcl flow/sdc/rstore_slice.sdc
+	$(SLICE_VIEW_STAGE) TIMING_VIEW=sdc_$* LOG_NAME=views_sdc_$*
+
+# Hand-off views of both levels
+# Each level gets its GDS, abstract, timing view per corner, netlist, extracted parasitics and constraints per mode.
+HANDOFF := build/handoff
+CORNERS := slow fast typical
+MODES := func shift mbist
+.PHONY: handoff
+handoff: final-top abstract-top abstract-slice $(foreach mode,$(MODES),$(TOP_OUT)/rstore_$(mode).sdc \
+  $(SLICE_OUT)/rstore_slice_$(mode).sdc)
+	for level in rstore_slice rstore; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in $(CORNERS); do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	  for mode in $(MODES); do cp build/$$level/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	done
+	ls -l $(HANDOFF)/*
+
+# Sign-off of every level from a clean checkout
+# The slice is signed off first, because the top's run reads the slice's report.
+.PHONY: signoff
+signoff: final-top abstract-slice
+	scripts/signoff_checks.sh

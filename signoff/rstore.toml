@@ -1,5 +1,5 @@
 # Reduction store top level
-include = ["signoff/rstore.limits.toml", "signoff/rstore_views_$views.toml"]
+include = ["signoff/rstore.limits.toml", "signoff/rstore_views_$views.toml", "signoff/rstore_bumps.toml"]
 design = "design.json"
 
 # Slice views

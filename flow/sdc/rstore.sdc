@@ -71,7 +71,17 @@ if {$mode ne "shift"} {
 }
 
 # Port electrical environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off timing views are read with TIMING_VIEW set and leave the clocks undriven, because
+# write_timing_model would fold the driver's delay into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set data_ports [all_inputs -no_clocks]
+  foreach port [all_inputs] {
+    if {$port ni $data_ports} {
+      set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $port
+    }
+  }
+}
 set_load 10 [all_outputs]
 
 # Port budgets
