@@ -92,7 +92,8 @@ $(TOP_OUT)/reports/3_place_band.txt: $(TOP_OUT)/3_place.odb flow/top/congestion.
 
 cts-top: $(TOP_OUT)/4_cts.odb
 
-$(TOP_OUT)/4_1_cts.odb: $(TOP_OUT)/3_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS) flow/top/backend.mk $(SLICE_VIEWS)
+$(TOP_OUT)/4_1_cts.odb: $(TOP_OUT)/3_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl $(BACKEND_SCRIPTS) \
+  flow/top/backend.mk $(SLICE_VIEWS)
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=cts LOG_NAME=4_1_cts
 
 $(TOP_OUT)/4_2_repair_mbist.odb: $(TOP_OUT)/4_1_cts.odb flow/scripts/repair_cts.tcl
@@ -110,20 +111,47 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_3_repair_shift.odb
 # Top routing
 route-top: $(TOP_OUT)/5_2_route.odb
 
-$(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb flow/scripts/global_route.tcl
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=global_route FLOW_THREADS=$(ROUTE_THREADS) LOG_NAME=5_1_grt
+# Each mode is repaired on its own global route, mbist and shift first
+$(TOP_OUT)/5_1_grt_mbist.odb: $(TOP_OUT)/4_cts.odb flow/scripts/global_route.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=global_route SIGNOFF_MODE=mbist FLOW_THREADS=$(ROUTE_THREADS) \
+	  GRT_FROM=4_cts.odb GRT_TO=5_1_grt_mbist.odb LOG_NAME=5_1_grt_mbist
+
+$(TOP_OUT)/5_1_grt_shift.odb: $(TOP_OUT)/5_1_grt_mbist.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=global_route SIGNOFF_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) \
+	  GRT_FROM=5_1_grt_mbist.odb GRT_TO=5_1_grt_shift.odb LOG_NAME=5_1_grt_shift
+
+$(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/5_1_grt_shift.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=global_route SIGNOFF_MODE=func FLOW_THREADS=$(ROUTE_THREADS) \
+	  GRT_FROM=5_1_grt_shift.odb GRT_TO=5_1_grt.odb LOG_NAME=5_1_grt_func
 
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=detail_route FLOW_THREADS=$(ROUTE_THREADS) LOG_NAME=5_2_route
 
+# Timing ECO on the routed top, in mbist and then func
+.PHONY: eco-top
+eco-top: $(TOP_OUT)/5_eco.odb
+
+$(TOP_OUT)/5_3_eco_mbist.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(ROUTE_THREADS) \
+	  ECO_FROM=5_2_route.odb ECO_TO=5_3_eco_mbist.odb LOG_NAME=5_3_eco_mbist
+
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_3_eco_mbist.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(ROUTE_THREADS) \
+	  ECO_FROM=5_3_eco_mbist.odb ECO_TO=5_eco.odb LOG_NAME=5_4_eco_func
+
 # Top fill, final database and GDS with the slices' layout
 final-top: $(TOP_OUT)/final.gds
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/finish.tcl
+$(TOP_OUT)/final.odb: $(TOP_OUT)/5_eco.odb flow/scripts/finish.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=finish LOG_NAME=6_finish
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds flow/scripts/gds.sh
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) gds
+
+# Picture of the routed top
+$(TOP_OUT)/reports/final.png: $(TOP_OUT)/final.odb flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/runtime $(FLOW_STAGE) CONFIG=$(TOP_CONFIG) \
+	  STAGE_SCRIPT=$(abspath flow/top/image.tcl) REPORT_DB=final.odb IMAGE_RESOLUTION=0.25 LOG_NAME=6_image
 
 # Bump feed points for the top's IR analysis, written into the top's sign-off configuration
 .PHONY: bumps-top

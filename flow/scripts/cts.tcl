@@ -34,7 +34,8 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 # Move each clock gate to the registers that it gates
 # Placement leaves a gate beside its enable logic, up to 40 um from its registers, and the tree then starts its
 # gated branch at the registers. The one-drive gate cannot drive that wire: after global routing its output slew
-# reached 300 ps and its delay 170 ps. The enable path has the slack for the distance instead.
+# reached 300 ps and its delay 170 ps. The enable path has the slack for the distance instead. A gate that clocks a
+# block or another gate is a root gate and stays where it is.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -43,14 +44,18 @@ foreach inst [$block getInsts] {
   set sum_x 0
   set sum_y 0
   set sinks 0
+  set other 0
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {![regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      incr other
+    }
     lassign [[$iterm getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
     incr sinks
   }
-  if {!$sinks} continue
+  if {!$sinks || $other} continue
   $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
   incr moved
 }
@@ -119,6 +124,11 @@ foreach entry $sram_pins {
   $iterm connect $best
   puts [format "cts: %s/%s on %s (%.1f um from its driver)" [$inst getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Balance the tree against the blocks' latency and between the clocks
+if {[info exists ::env(CTS_BLOCKS)]} {
+  source $::env(FLOW_DIR)/scripts/balance.tcl
 }
 
 # Legalize the tree buffers

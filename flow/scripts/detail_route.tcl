@@ -7,7 +7,7 @@ set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGN
 # Route on the global guides
 file mkdir $::env(LEVEL_OUT)/reports
 detailed_route -output_drc $::env(LEVEL_OUT)/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $::env(TOP_SIGNAL_LAYER) -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 # Check antennas and opens
 # The kit's technology file has no antenna rules, so the check can only confirm that.

@@ -1,7 +1,7 @@
 # Fill and final database
 
 source $::env(FLOW_DIR)/scripts/read_views.tcl
-read_db $::env(LEVEL_OUT)/5_2_route.odb
+read_db $::env(LEVEL_OUT)/5_eco.odb
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)

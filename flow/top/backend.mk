@@ -6,14 +6,22 @@ export SLOW_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64
 export FAST_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(SLICE_OUT)/rstore_slice_fast.lib
 
 # Clock tree
-# The slices stay sinks of the tree, which balances the top's registers against the insertion delay that their
-# views carry. The FIFO SRAMs are hung on the register tree.
+# Each slice's root gate drives the slice alone, so the tree builder leaves that net to its wire repair, and the
+# balance below accounts for the slice's latency. The FIFO SRAMs are hung on the register tree.
 export CTS_SRAMS = fakeregfile_64x64
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 40
 export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS = 4
+
+# Clock balance
+# The slices' registers see their clock pin's arrival plus the latency that their views carry, and the top's
+# branches of clk are delayed to meet that. axi_clk is then brought to the register file's registers.
+export CTS_BLOCKS = rstore_slice
+export CTS_BLOCK_CLOCK_PIN = clk
+export CTS_CORE_CLOCK = clk
+export CTS_BALANCE_CLOCKS = axi_clk u_regs
 
 # Routing
 export ROUTE_ADJUSTMENT = 0.25
