@@ -57,7 +57,7 @@ sdc = ["flow/sdc/rstore_slice.sdc"]
 workload = "test=workload"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the test input of every inferred clock gate is tied to test_mode then"

@@ -1,4 +1,4 @@
-# Clock balance against the blocks and between the clocks
+# Clock balance between the clocks, with the blocks' latency reported
 
 # Buffer the clock muxes
 # Synthesis maps each test clock mux to a one-drive AO21, and the tree starts after it, so the mux drove the wire to
@@ -132,59 +132,31 @@ foreach lib $::env(SLOW_MACRO_LIBS) {
   puts [format "balance: %s clock tree paths %.1f to %.1f ps" $cell {*}$paths]
 }
 
-# Find the target of the core clock
-# The blocks' registers see the arrival at their clock pin plus their own latency, and the top's registers are
-# brought to the mean of that over the blocks.
+# Find where the blocks' registers are clocked
+# The blocks' registers see the arrival at their clock pin plus their own latency.
 set block_arrivals {}
-set root_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $block_latency $master]} continue
-  set iterm [$inst findITerm $::env(CTS_BLOCK_CLOCK_PIN)]
   set arrival [get_property [get_pins [$inst getName]/$::env(CTS_BLOCK_CLOCK_PIN)] arrival_max_rise]
   lappend block_arrivals [expr {$arrival + [dict get $block_latency $master]}]
   puts [format "balance: %s clock pin at %.1f ps" [$inst getName] $arrival]
-
-  # Note the gate that drives the block through buffers only
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      lappend root_gates [$driver getName]
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
 }
 set target [expr {[tcl::mathop::+ {*}$block_arrivals] / [llength $block_arrivals]}]
 puts [format "balance: blocks' registers at %.1f ps on average" $target]
 
-# Delay the top's branches of the core clock
-# Each branch starts at a clock gate that is not a block's root gate, or at the root of an ungated register tree.
-# Branches are taken earliest first, so a branch inside one already delayed finds little left to add.
-set branches {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] && $name ni $root_gates} {
-    set iterm [$inst findITerm CLK]
-  } elseif {[string match clkbuf_regs_0_* $name]} {
-    set iterm [$inst findITerm A]
-  } else {
-    continue
+# Report the top's registers against the blocks'
+# The root gates' enable registers must stay at the root, and the tree builder keeps every top register together
+# with them, so the top's registers are not delayed to the blocks. The port budgets carry the difference.
+set top_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [get_property $pin instance]
+  if {[regexp {^S?DFF|^SDF} [get_property $inst ref_name]]} {
+    lappend top_pins $pin
   }
-  set pin [get_pins $name/[[$iterm getMTerm] getName]]
-  set clocks {}
-  foreach clock [get_property $pin clocks] {
-    lappend clocks [get_property $clock name]
-  }
-  if {$::env(CTS_CORE_CLOCK) ni $clocks} continue
-  lappend branches [list [get_property $pin arrival_max_rise] $iterm $name]
 }
-foreach branch [lsort -real -index 0 $branches] {
-  lassign $branch arrival iterm name
-  balance_branch $iterm $name $target
-}
+puts [format "balance: top registers at %.1f ps on average, %.1f ps before the blocks' registers" \
+  [mean_arrival $top_pins] [expr {$target - [mean_arrival $top_pins]}]]
 
 # Balance the other clocks to the registers that they meet
 foreach {clock_name reference} $::env(CTS_BALANCE_CLOCKS) {

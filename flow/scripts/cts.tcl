@@ -64,10 +64,15 @@ check_legal
 puts "cts: $moved clock gates moved to the centre of their registers"
 
 # Build the tree
+# A level that holds blocks can keep their views' insertion delay out of the balance (CTS_BLOCK_DELAY = 0).
 set buffers $::env(CTS_BUFFERS)
+set block_delay {}
+if {[info exists ::env(CTS_BLOCK_DELAY)] && !$::env(CTS_BLOCK_DELAY)} {
+  set block_delay -no_insertion_delay
+}
 clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets {*}$block_delay
 
 # Collect the leaf nets below a clock net
 # A leaf drives flops, never only clock gates. The walk follows the tree's buffers, its delay buffers included,

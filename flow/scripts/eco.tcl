@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The parasitics come from a session of their own, because extraction would drop the router's patches here.
+read_spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -6,6 +6,10 @@ read_db $::env(LEVEL_OUT)/$::env(GRT_FROM)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_constraints
+# Release scan_en for repair
+# Every mode holds scan_en constant, and repair leaves a constant net alone, so the first routed slice had one
+# unbuffered scan enable net with 6,000 pins and 150 ns of slew. It has no input delay, so it adds no timed path.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 

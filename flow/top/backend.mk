@@ -16,11 +16,13 @@ export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS = 4
 
 # Clock balance
-# The slices' registers see their clock pin's arrival plus the latency that their views carry, and the top's
-# branches of clk are delayed to meet that. axi_clk is then brought to the register file's registers.
+# With the slices' insertion delay in its balance, the tree builder delayed every top register by about 400 ps,
+# the root gates' enable registers too, whose paths to the gates then failed by 550 ps. The tree is therefore built
+# without it, so the top's registers stay at the root as the port budgets assume, and the difference to the slices'
+# registers is reported. axi_clk is brought to the register file's registers.
+export CTS_BLOCK_DELAY = 0
 export CTS_BLOCKS = rstore_slice
 export CTS_BLOCK_CLOCK_PIN = clk
-export CTS_CORE_CLOCK = clk
 export CTS_BALANCE_CLOCKS = axi_clk u_regs
 
 # Routing
