@@ -149,10 +149,9 @@ puts [format "balance: blocks' registers at %.1f ps on average" $target]
 # The root gates' enable registers must stay at the root, and the tree builder keeps every top register together
 # with them, so the top's registers are not delayed to the blocks. The port budgets carry the difference.
 set top_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [get_property $pin instance]
-  if {[regexp {^S?DFF|^SDF} [get_property $inst ref_name]]} {
-    lappend top_pins $pin
+foreach inst [$block getInsts] {
+  if {[regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} {
+    lappend top_pins [get_pins [$inst getName]/CLK]
   }
 }
 puts [format "balance: top registers at %.1f ps on average, %.1f ps before the blocks' registers" \

@@ -6,10 +6,6 @@ read_db $::env(LEVEL_OUT)/$::env(GRT_FROM)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_constraints
-# Release scan_en for repair
-# Every mode holds scan_en constant, and repair leaves a constant net alone, so the first routed slice had one
-# unbuffered scan enable net with 6,000 pins and 150 ns of slew. It has no input delay, so it adds no timed path.
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
@@ -33,7 +29,11 @@ repair_design
 if {$::env(SIGNOFF_MODE) ne "shift"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+# The repair stops with an error at its buffer cap (10% of the cells); the stage then goes on with the hold that
+# is left, which the reports below and the sign-off run show.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
 
 # Route the repaired nets again
 global_route -start_incremental

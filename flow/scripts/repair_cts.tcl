@@ -25,7 +25,11 @@ repair_design
 if {$::env(SIGNOFF_MODE) ne "shift"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+# The repair stops with an error at its buffer cap (10% of the cells); the stage then goes on with the hold that
+# is left, which the reports below and the sign-off run show.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
 
 # Legalize
 detailed_placement
