@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, one mode per run
+# Routed timing per mode, ahead of any ECO
 
 source $::env(FLOW_DIR)/scripts/read_corners.tcl
 source $::env(FLOW_DIR)/scripts/level_checks.tcl
@@ -16,29 +16,13 @@ read_spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Swap threshold flavours on the failing setup paths
-# The flavours of a cell share its footprint and pins, so a swap leaves every wire in place and needs no routing.
-# Incremental detailed routing of new buffers failed on this database (the router broke the kept wires), so hold
-# is repaired before detailed routing and what remains is reported here.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_buffer_removal
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "eco: $name was added, which needs routing"
-  }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr swapped
-  }
-}
-puts "eco: $swapped cells swapped to a faster flavour"
+# Report what is left for a hand ECO
+# A threshold swap leaves every wire in place, but in this OpenROAD build repair_timing crashes on a routed database
+# as soon as it swaps a cell (grt::GlobalRouter::addDirtyNet from dbInst::swapMaster), and incremental detailed
+# routing of new hold buffers broke the kept wires. Hold is therefore repaired per mode before detailed routing,
+# and this stage times the routed database and lists the failing endpoints.
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
-# Time the result
-report_worst_slack -max
-report_worst_slack -min
 report_tns
 write_db $::env(LEVEL_OUT)/$::env(ECO_TO)
