@@ -27,7 +27,8 @@ Findings
        reset in mid-traffic.
      - The synchronised core reset, held four cycles past its release, is ORed into the enable of every root and unit
        clock gate.
-     - ``rstore_tb`` runs ``reset_core`` and ``gating``; gate-level runs from random starts (``gatesim``, not yet run).
+     - ``rstore_tb`` runs ``reset_core`` and ``gating``; gate-level runs from three random starts and all ones on the
+       routed slice (``gatesim`` of the slice's sign-off run, ``runs/slice-route.rst``), the top's in ``runs/top-route.rst``.
    * - DR2
      - high
      - A ``wake`` that is one cycle ahead lets one edge through. An isolated group into an idle slice is either never
@@ -78,14 +79,15 @@ Findings
        of wire, and a stock slice tree of up to 480 ps fails it.
      - The slice insertion delay is held at or below 300 ps at the slow corner, and the ``busy`` output delay of the
        slice is derived from that cap.
-     - Slice and top timing after clock tree synthesis, and the insertion-delay script (not yet run: the design has
-       reached placement only).
+     - ``scripts/layout_figures.sh`` on the routed slice: 458.1 ps at most, so the cap is missed (listed in
+       ``signoff/pending``); slice and top sign-off timing in ``runs/slice-route.rst`` and ``runs/top-route.rst``.
    * - DR9
      - medium
      - The slice's IR share and its power at the top were judged at its own bench power, which keeps few groups in
        flight, about a fifth of the slice's peak current.
      - The slice's power workload is a run at 0.5 groups per cycle on uniformly random words with random data.
-     - ``rstore_slice_tb`` run ``workload`` named as the slice's power workload (sign-off power and IR not yet run).
+     - ``rstore_slice_tb`` run ``workload`` as the slice's power workload; the slice's sign-off run gives 93.5 mW and
+       a static drop of 1.92% against its 0.6% share (missed, listed in ``signoff/pending``).
    * - R1
      - high
      - Every flop resets in its own domain, the AXI command toggle and the core's copy too. After an odd number of
@@ -102,7 +104,8 @@ Findings
        command payload), which can go metastable or split, and nothing repairs the domain that is not being reset.
      - Two plain flops follow each reset synchroniser. Every synchronous reset, clock-gate reset term and reset status
        is taken from the second, so assertion is synchronous as well as release.
-     - Structure of ``rstore_resets`` (crossings check at sign-off, not yet run); ``rstore_tb`` reset runs.
+     - Structure of ``rstore_resets`` (crossings check of the top's sign-off run, ``runs/top-route.rst``); ``rstore_tb``
+       reset runs.
    * - R3
      - medium
      - A drain start written while a drain or the BIST runs was legal. Reloading the engine's counters would lose the
@@ -139,16 +142,16 @@ Points settled in the specification
      - ``rstore_tb`` run ``reset_core``
    * - Hold between ``axi_clk`` and ``clk``.
      - The ``axi_clk`` tree is balanced to the ``clk`` branch that serves the register file.
-     - top clock tree (not yet built)
+     - ``flow/scripts/balance.tcl`` in the top's clock tree stage (``runs/top-route.rst``)
    * - Capacity of the north band and the centre column.
      - Both are sized from the first placement's trial global route: the band went from 24 to 27 um.
      - top placement runs (``runs/top-place.rst``)
    * - The SRAM share of partial-load power.
      - Three slices are gated at their root in the partial-load workload.
-     - power scripts (not yet run)
+     - ``scripts/power_figures.sh`` (``runs/top-route.rst``)
    * - The FIFO SRAMs at peak load.
      - They count at twice the one-access figure for IR, being read and written in every cycle.
-     - top IR analysis (not yet run)
+     - the FIFO SRAMs' 3.0 mW in the top's sign-off limits, IR check of the top's run (``runs/top-route.rst``)
    * - S1 holds 70 address matches and an oldest-first pick among 64 entries in one cycle.
      - The in-flight table has six entries (S2 to S7). Eligible bits are registered a cycle ahead, the new op's
        compares are made in S0, and the queue closes its gap a cycle after an issue.

@@ -3,6 +3,13 @@
 source $::env(FLOW_DIR)/scripts/read_corners.tcl
 source $::env(FLOW_DIR)/scripts/level_checks.tcl
 read_db $::env(LEVEL_OUT)/$::env(GRT_FROM)
+
+# Pass on a mode that the level does not repair here
+if {[info exists ::env(GRT_REPAIR_MODES)] && $::env(SIGNOFF_MODE) ni $::env(GRT_REPAIR_MODES)} {
+  puts "global_route: no repair in $::env(SIGNOFF_MODE) at this level"
+  write_db $::env(LEVEL_OUT)/$::env(GRT_TO)
+  exit
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_constraints
@@ -26,7 +33,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-if {$::env(SIGNOFF_MODE) ne "shift"} {
+if {$::env(SIGNOFF_MODE) ne "shift" && (![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP))} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 }
 # The repair stops with an error at its buffer cap (10% of the cells); the stage then goes on with the hold that
