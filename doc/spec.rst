@@ -487,3 +487,12 @@ The slice testbench replays cases that the model generates and checks every comp
 The top testbench is written from this specification and the interface document, and checks values with data whose
 sums are exact in BF16 wherever the issue order is not known. The runs of both testbenches are listed in their own
 document in ``tb/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d8d52da``, the last commit that changed ``rtl/``. Both levels reach the 90% line and
+branch coverage of the sign-off command there (slice 99.1% and 98.6%, top 98.5% and 97.9%, in runs of ``signoff run
+--only coverage``), and every landing runs coverage as well as the testbenches and mutants. From the freeze on, an
+RTL change needs a reason from a report, a review finding or a failing test, named in its commit message and in the
+run record that follows it.

@@ -206,3 +206,10 @@ handoff: final-top abstract-top abstract-slice $(foreach mode,$(MODES),$(TOP_OUT
 .PHONY: signoff
 signoff: final-top abstract-slice
 	scripts/signoff_checks.sh
+
+# The slice's ports for the top's synthesis
+# Synthesis reads only the ports of the slice's view, so CI takes them from the placed slice instead of the routed one.
+.PHONY: slice-port-view
+slice-port-view: $(SLICE_OUT)/3_place.odb
+	$(FLOW_STAGE) CONFIG=$(SLICE_CONFIG) STAGE_SCRIPT=$(abspath flow/scripts/views.tcl) VIEW_DB=3_place.odb \
+	  TIMING_VIEW=slow LOG_NAME=views_port

@@ -4,7 +4,8 @@ Runs
 Every run of the physical flow that decided something. Timing is at the slow corner (setup) or the fast corner
 (hold), with 5% derates and 25 ps (setup) or 8 ps (hold) of uncertainty, ideal clocks before the tree. Hold is not
 repaired before the clock tree, so its figure only shows the size of the work ahead. Overflow is from a trial global
-route of the placed top; DRC counts need detailed routing, which no run has reached yet.
+route of the placed top or the stage's own global route. Figures of a routed level come from its whole sign-off run
+on extracted wires; earlier stages use estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,63 @@ route of the placed top; DRC counts need detailed routing, which no run has reac
      - not routed
      - 4,743 + 93,067 um\ :sup:`2`, 71.1%
      - ``top-place.rst``
+   * - placement of the first full pass
+     - slice
+     - placement
+     - +36.4 / +39.2 ps
+     - 0 / 0
+     - 
+     - not routed
+     - not routed
+     - 5,352 + 6,788 um\ :sup:`2`, 55.0%
+     - ``slice-route.rst``
+   * - clock tree, repair per mode
+     - slice
+     - clock tree
+     - +9.3 / +9.6 ps
+     - 0 / 0
+     - +8.0 ps
+     - not routed
+     - not routed
+     - 
+     - ``slice-route.rst``
+   * - global route at 25% derating
+     - slice
+     - global route (stopped)
+     - -280.4 ps (func, before repair)
+     - 
+     - -115.4 ps
+     - 0
+     - not routed
+     - 
+     - ``slice-route.rst``
+   * - global route at 10%, repair per mode
+     - slice
+     - global route
+     - +8.7 / +10.3 ps
+     - 0 / 0
+     - +6.6 ps (func)
+     - 0
+     - not routed
+     - 
+     - ``slice-route.rst``
+   * - first full pass, routed, whole sign-off run (commit ``39ac5ff``)
+     - slice
+     - GDS, whole sign-off run
+     - -51.4 / -51.4 ps
+     - -542 ps (43 endpoints)
+     - -15.1 ps
+     - 0
+     - 0 router, 0 judged DRC
+     - 6,076 + 6,788 um\ :sup:`2`, 58.6%
+     - ``slice-route.rst``
+   * - trial tree with the slices' insertion delay
+     - top
+     - clock tree (stopped)
+     - -552 ps (mbist, before repair)
+     - 
+     - -307 ps
+     - not routed
+     - not routed
+     - 
+     - ``top-route.rst``

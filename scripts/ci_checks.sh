@@ -31,16 +31,21 @@ finish_step() {
 }
 
 # Check functions at both levels
-start_step slice_function signoff run signoff/rstore_slice.toml --only lock,design,bench,mutants -j 3 \
+# Coverage is judged on every landing since the RTL freeze.
+start_step slice_function signoff run signoff/rstore_slice.toml --only lock,design,bench,mutants,coverage -j 3 \
   --out build/signoff/ci_slice_function
 slice_function=$!
-start_step top_function signoff run signoff/rstore.toml --only lock,design,bench,mutants -j 3 \
+start_step top_function signoff run signoff/rstore.toml --only lock,design,bench,mutants,coverage -j 3 \
   --out build/signoff/ci_top_function
 top_function=$!
 
 # Build the slice through placement, with the flow's checks and the floorplan and scan target check
 start_step slice_flow make ci-flow-slice
 slice_flow=$!
+
+# Simulate both levels with four-state values after reset
+start_step four_state scripts/four_state_sim.sh
+four_state=$!
 
 finish_step slice_flow "$slice_flow"
 
@@ -52,13 +57,14 @@ slice_scan=$!
 start_step slice_early signoff run signoff/rstore_slice.toml --early build/rstore_slice/3_place.odb -j 2 \
   --out build/signoff/ci_slice_early
 slice_early=$!
-start_step top_synth make synth-top THREADS=2
+start_step top_synth bash -c "make slice-port-view && make -o build/rstore_slice/rstore_slice_slow.lib synth-top THREADS=2"
 top_synth=$!
 finish_step top_synth "$top_synth"
 start_step top_early signoff run signoff/rstore.toml -D views=none --early build/rstore/synth.v -j 2 \
   --out build/signoff/ci_top_early
 top_early=$!
 
+finish_step four_state "$four_state"
 finish_step slice_scan "$slice_scan"
 finish_step slice_early "$slice_early"
 finish_step top_early "$top_early"

@@ -6,12 +6,13 @@ sum stochastically, and reads the buffer out to a DMA. It takes one packet of si
 replay buffer, four data-bank SRAMs and eight rounding lanes), placed four times, and a top, `rstore`, with the
 ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRAMs in all.
 
-![The placed slice: bank SRAMs along the south edge, replay SRAMs along the north edge](runs/rstore_slice_place.png)
+![The routed slice: bank SRAMs along the south edge, replay SRAMs along the north edge, M6 over the middle banks](runs/rstore_slice_route.png)
 
-![The placed top: four slices, the centre column with the FIFO stacks, north and south bands](runs/rstore_place.png)
-
-**Status: placed at both levels, not signed off.** The design has reached placement; clock trees, routing, GDS and
-the whole sign-off run are the next work. The figures below come from commit `e15dab8` and the runs named.
+**Status: first full pass, not signed off.** Both levels have been carried from placement to GDS and through a
+whole `signoff run` in every mode (`func`, `shift`, `mbist`) at the slow, typical and fast corners. Neither level
+passes yet: every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit `d8d52da`
+(see the specification, section RTL freeze). The figures below come from the layout of commit `39ac5ff` (slice) and
+TOP_COMMIT (top) and the runs named.
 
 ## Targets and results
 
@@ -19,34 +20,39 @@ the whole sign-off run are the next work. The figures below come from commit `e1
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Slice timing at placement, slow corner, func / mbist | WNS no worse than -42 ps | +40.9 / +45.4 ps | `runs/slice-place-scan.rst` |
-| Top timing at placement, slow corner, func / mbist | WNS no worse than -42 ps | -7.0 / -7.0 ps | `runs/top-place.rst` |
-| Starting utilization of the slice | 53% | 53.0% | `make check-floorplan-slice` |
-| Channels between slices | at most 12 um | 10.04 um | `make check-floorplan-top` |
-| SLVT share of instances | at most 32% | slice 10.1%, top 2.5% | placement reports |
-| Slice size, synthesized | 78,000 cells (1.5 x 52,000) | 38,537 cells | `runs/slice-place-scan.rst` |
-| Top size, synthesized, slices as blocks | 42,000 cells (1.5 x 28,000) | 25,565 cells | `runs/top-place.rst` |
-| Setup / hold uncertainty, port budgets, drivers, loads | as locked | met in the SDC | `signoff run --early`, both levels |
-| Line and branch coverage | 90% | slice 99.1 / 98.6%, top 98.4 / 97.8% | `signoff run --only coverage` |
-| Mutants caught (all / control), two draws | 26 of 30 / 14 of 20 | slice 29 / 18 and 29 / 17, top 28 / 18 and 28 / 15 | `signoff run --only mutants` (`--seed 2`) |
-| Static IR drop at 1.25 x peak power | 3% per rail | not measured | needs the power grid analysis after routing |
-| Idle standard-cell power | 15% of full load | not measured | needs the routed netlist |
-| Partial-load power | 40% of full load | not measured | needs the routed netlist |
-| Hold at the fast corner | no violation | -7.3 ps in the slice, not repaired | repaired after the clock tree |
+| Setup at the slow corner, routed, func / mbist | no violation | slice -51.4 / -51.4 ps, top TOP_SETUP | `runs/slice-route.rst`, `runs/top-route.rst` |
+| Hold at every corner, routed, every mode | no violation | slice -15.1 ps (scan paths), top TOP_HOLD | same |
+| Slice insertion delay, slow corner | at most 300 ps | 458.1 ps (mean 343.8 ps) | `scripts/layout_figures.sh` on the routed slice |
+| Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
+| Channels between slices | at most 12 um | TOP_CHANNEL | `scripts/layout_figures.sh` on the routed top |
+| SLVT share of instances | at most 32% | slice 10.6%, TOP_SLVT | `scripts/layout_figures.sh` |
+| Static IR drop at 1.25 x peak power | 3% per rail (slice 0.6%, top 1.8% at peak) | slice 1.92%, TOP_IR | sign-off runs |
+| Idle standard-cell power | 15% of full load | POWER_IDLE | `scripts/power_figures.sh` |
+| Partial-load power | 40% of full load | POWER_PARTIAL | `scripts/power_figures.sh` |
+| Peak workload power | reported | POWER_PEAK | `scripts/power_figures.sh` |
+| DRC, LVS, antennas | clean | slice clean, TOP_DRC | sign-off runs |
+| Line and branch coverage | 90% | slice 99.1 / 98.6%, top 98.5 / 97.9% | `signoff run --only coverage` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 29 / 18, top 28 / 18 | `signoff run --only mutants` |
+| Scan shift through every chain | every chain | 8 slice and 40 top chains pass on the routed netlists | `scripts/scan_shift_sim.sh` |
+| Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
+| Flat timing across the hierarchy | no violation | FLAT_TIMING | `scripts/flat_timing.sh` |
+
+The IR map of the top at peak load is `runs/rstore_ir_map.png`.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table; two Murphi models of the protocol and the slice
-pipeline; a bit-exact reference model; the full RTL (every unit and all 45 SRAMs); both testbenches, which pass
-`signoff run --only lock,design,bench,mutants` at both levels; constraints for `func`, `shift` and `mbist` at both
-levels, which pass `signoff run --early`; the slice and the top through placement with the floorplan, power grid,
-scan flops and (in the slice) stitched scan chains.
+Closed: the specification, the interface and the review table; two Murphi models; a bit-exact reference model; the
+RTL, frozen; both testbenches, coverage and mutants; constraints for `func`, `shift` and `mbist` at both levels; the
+physical flow from synthesis to GDS at both levels (floorplan, power grid, scan insertion and stitching, placement,
+clock trees, per-mode repair, global and detailed routing, fill, extraction, GDS, views); the hand-off views
+(`make handoff`); and a whole sign-off run of each level. At the slice, routing, DRC, LVS, equivalence, gate-level
+simulation of every bench run (the BIST included), crossings and power pass.
 
-Open: clock tree synthesis (with the slice's 300 ps insertion cap), hold repair, routing, GDS, the top's scan chains,
-the power and IR figures, DRC and LVS, and the whole `signoff run` at each level. The BIST's failure reporting is
-untested, because no testbench can make a memory fail without reaching into the design. Icarus does not compile the
-slice tracker, so the four-state simulation of the whole design is still to be written. Every open item is listed
-with its figure in `signoff/pending`.
+Open, each in `signoff/pending`: setup and hold at both levels, the slice's clock tree (insertion delay, port skew),
+the unbuffered scan enable net, the slice's IR share, and at the top TOP_OPEN. The ECO stage on the routed
+database only reports, because threshold swaps crash `repair_timing` on a routed database in this OpenROAD build
+and incremental routing of ECO hold buffers broke the kept wires. The BIST's failure reporting is untested, because
+no testbench run can make a memory fail. The `signoff` command is the project's sign-off; no level has SIGNOFF PASS.
 
 ## Using the repository
 
@@ -57,16 +63,21 @@ with its figure in `signoff/pending`.
 | `make bench-slice`, `make bench-top` | every run of a testbench, with a summary |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
 | `make check-floorplan-slice`, `make check-floorplan-top` | the floorplan and scan target check of a placed level |
+| `make final-slice`, `make final-top` | a level through clock tree, routing, fill and GDS (the top needs `make abstract-slice`) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and per-mode SDC of both levels in `build/handoff` |
 
-`make test` runs `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through placement with
+`make test` runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state simulation, the slice flow through placement with
 its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan
 and scan check, a shift simulation through every slice chain, and `signoff run --early` at both levels (the slice on
 its placed database, the top on its netlist). It takes about 20 minutes on 15 cores.
 
 The project needs these tools: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
 Icarus Verilog, Python 3, rumur for the models, and `signoff`, the project's sign-off command, which judges every
-level against the limits in `signoff/`. Only its verdict SIGNOFF PASS is a sign-off, and no level has had a whole run
-yet.
+level against the limits in `signoff/`. Only its verdict SIGNOFF PASS is a sign-off, and no level has it yet.
+`make signoff` runs it whole at each level and then the project's own scripts (`scripts/signoff_checks.sh`). It has
+not yet been run in one piece from a clean checkout; the first full pass ran its stages one by one, as `runs/`
+records.
 
 ## Documents
 
