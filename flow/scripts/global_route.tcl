@@ -38,8 +38,10 @@ if {$::env(SIGNOFF_MODE) ne "shift" && (![info exists ::env(GRT_REPAIR_SETUP)] |
 }
 # The repair stops with an error at its buffer cap (10% of the cells); the stage then goes on with the hold that
 # is left, which the reports below and the sign-off run show.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10} message]} {
-  puts "hold repair stopped: $message"
+if {![info exists ::env(GRT_REPAIR_HOLD)] || $::env(GRT_REPAIR_HOLD)} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
 
 # Route the repaired nets again

@@ -26,12 +26,13 @@ export CTS_BLOCK_CLOCK_PIN = clk
 export CTS_BALANCE_CLOCKS = axi_clk u_regs
 
 # Routing
-# Repair on the global route in func, and for hold only
-# The top's setup misses after the tree (-354 ps in mbist) come from its clock structure, which repair cannot mend,
-# and setup repair in one mode ran for over 20 minutes without finishing. The hold of every mode was repaired on the
-# tree already.
+# Repair on the global route in func, and for slew and load only
+# The top's setup and hold misses after the tree (-354 ps and -366 ps) come from its clock structure, which repair
+# cannot mend: setup repair in mbist and hold repair in func each ran for over 20 minutes without finishing. Hold was
+# repaired on the tree up to its cap of 10% of the cells.
 export GRT_REPAIR_MODES = func
 export GRT_REPAIR_SETUP = 0
+export GRT_REPAIR_HOLD = 0
 # At 25% the global route of the top ended with congestion (GRT-0116, after 50 rip-up iterations), and the slice
 # had shown that 25% sends nets on long detours, so the top routes at 10% as well.
 export ROUTE_ADJUSTMENT = 0.10
