@@ -1,6 +1,8 @@
 # Reduction store top level
 include = ["signoff/rstore.limits.toml", "signoff/rstore_views_$views.toml", "signoff/rstore_bumps.toml"]
 design = "design.json"
+# The top is judged flat with its four slices, about 150,000 cells, so every tool gets three times its time-out.
+patience = 3
 
 # Slice views
 # "placed" reads the views written from the slice's layout; "none" leaves the slice as a block with its RTL's ports
