@@ -81,7 +81,7 @@
       "+test=ranges",
       "+test=specials",
       "+test=bist",
-      "+test=regs",
+      "+test=regs +ram_fault=u_slice0*g_bank[3] +bist_fail_ram=12",
       "+test=idle",
       "+test=partial"
     ]

@@ -48,7 +48,7 @@
       "+test=lanes",
       "+test=drain",
       "+test=seed",
-      "+test=reset",
+      "+test=reset +ram_fault=g_bank[3] +bist_fail_ram=3",
       "+test=bist",
       "+test=workload",
       "+test=random"

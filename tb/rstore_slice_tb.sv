@@ -241,8 +241,9 @@ module rstore_slice_tb;
   endtask
 
   // Hold the ports idle until the BIST reports
-  // Busy must stay high for the whole test because the top gates the slice clock with it.
-  task automatic wait_bist();
+  // Busy must stay high for the whole test because the top gates the slice clock with it. A fail_ram of -1
+  // expects a pass, any other value a failure that names that SRAM.
+  task automatic wait_bist(input int fail_ram);
     int waited;
     waited = 0;
     $display("%s: BIST started at cycle %0d", test, cycle);
@@ -256,17 +257,58 @@ module rstore_slice_tb;
       if (done_valid !== 1'b0 || out_valid !== 1'b0 || evt_park !== 1'b0)
         report("done_valid, out_valid or evt_park raised during the BIST");
       if (bist_done === 1'b1) begin
-        if (bist_fail !== 1'b0)
+        if (fail_ram < 0 && bist_fail !== 1'b0)
           report($sformatf("bist_fail is %b, bist_fail_ram %0d", bist_fail, bist_fail_ram));
+        if (fail_ram >= 0 && (bist_fail !== 1'b1 || bist_fail_ram !== 4'(fail_ram)))
+          report($sformatf("bist_fail is %b, bist_fail_ram %0d, expected a failure of SRAM %0d", bist_fail,
+                           bist_fail_ram, fail_ram));
         if (waited < BIST_MIN_CYCLES)
           report($sformatf("BIST done after %0d cycles, a full March C- takes at least %0d", waited, BIST_MIN_CYCLES));
-        $display("%s: BIST done after %0d cycles, fail %b", test, waited, bist_fail);
+        $display("%s: BIST done after %0d cycles, fail %b, SRAM %0d", test, waited, bist_fail, bist_fail_ram);
         quiet = 0;
         return;
       end
       if (waited > BIST_TIMEOUT)
         finish_fail("BIST did not finish");
     end
+  endtask
+
+  // Run a BIST after the case that must name a failing SRAM
+  // The stuck cell comes from +ram_fault in the SRAM models. In bank 3 its default place is word 1023, which no case
+  // but workload writes, so the case itself still passes.
+  task automatic fault_bist(input int fail_ram);
+    int waited;
+
+    // Wait for the slice to empty
+    $display("%s: BIST after the case, SRAM %0d must fail", test, fail_ram);
+    waited = 0;
+    quiet = 0;
+    while (!failed && quiet < QUIET_CYCLES) begin
+      @(negedge clk);
+      cycle++;
+      drive_idle();
+      quiet = (busy === 1'b0) ? quiet + 1 : 0;
+      waited++;
+      if (waited > 1000)
+        finish_fail("busy stayed high after the last line of the case");
+    end
+
+    // Start the test and judge its report
+    @(negedge clk);
+    cycle++;
+    bist_start = 1'b1;
+    wait_bist(fail_ram);
+
+    // Check that the report is a single pulse and that busy falls
+    for (int n = 0; n < QUIET_CYCLES && !failed; n++) begin
+      @(negedge clk);
+      cycle++;
+      drive_idle();
+      if (bist_done !== 1'b0)
+        report($sformatf("bist_done is %b %0d cycles after the report", bist_done, n + 1));
+    end
+    if (busy !== 1'b0)
+      report($sformatf("busy is %b %0d cycles after the BIST report", busy, QUIET_CYCLES));
   endtask
 
   // Report the latency figure and the verdict
@@ -295,6 +337,7 @@ module rstore_slice_tb;
     string path;
     int count;
     int index;
+    int fail_ram;
     logic [479:0] line;
 
     // Load the case chosen by +test
@@ -325,10 +368,14 @@ module rstore_slice_tb;
       check_line(line, index);
       drive_line(line);
       if (line[BIST_START])
-        wait_bist();
+        wait_bist(-1);
       if (index % 1000 == 999)
         $display("%s: line %0d, %0d groups, %0d parks, %0d reads", test, index + 1, groups, parks, reads);
     end
+
+    // Close with a BIST on a faulty SRAM if one is expected
+    if (!failed && $value$plusargs("bist_fail_ram=%d", fail_ram))
+      fault_bist(fail_ram);
 
     finish_run();
   end

@@ -1621,6 +1621,34 @@ module rstore_tb;
     report_error($sformatf("BIST not done within 20000 cycles, STATUS %08h", status));
   endtask
 
+  // BIST that must name a failing SRAM
+  // The stuck cell comes from +ram_fault in the SRAM models. Only the report can show it, because the run that
+  // calls this checks no buffer data.
+  task automatic fault_bist(input int fail_ram);
+    logic [31:0] status;
+    logic [31:0] expected;
+    step($sformatf("BIST with a stuck cell, SRAM %0d must fail", fail_ram));
+    wait_quiet(20000);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    model_forget();
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_BIST] || status[STATUS_DONE])
+      report_error($sformatf("STATUS %08h while the BIST runs", status));
+    wait_bist_done(status);
+    expected = (32'(fail_ram) << 8) | (32'h1 << STATUS_FAIL) | (32'h1 << STATUS_DONE);
+    if (status !== expected)
+      report_error($sformatf("STATUS %08h after the BIST, expected %08h", status, expected));
+    step($sformatf("BIST reported STATUS %08h", status));
+    check_counters();
+
+    // Clear the result with a core reset
+    core_reset_assert();
+    cycles(20);
+    core_reset_release();
+    wait_reset_credits();
+    reg_check(ADDR_STATUS, 32'h0);
+  endtask
+
   // Core reset alone, in traffic and in a drain
   task automatic test_reset_core();
     logic [31:0] data;
@@ -2193,6 +2221,7 @@ module rstore_tb;
     logic [31:0] seeds [4];
     logic [1:0] read_resp;
     bit read_done;
+    int fail_ram;
     power_up();
 
     step("reset values");
@@ -2358,6 +2387,10 @@ module rstore_tb;
     if (status[STATUS_DRAIN] || status[STATUS_BIST])
       report_error($sformatf("STATUS %08h after writes to unmapped addresses", status));
     check_counters();
+
+    // Close with a BIST on a faulty SRAM if one is expected
+    if ($value$plusargs("bist_fail_ram=%d", fail_ram))
+      fault_bist(fail_ram);
   endtask
 
   // Power workloads
