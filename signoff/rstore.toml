@@ -62,3 +62,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and the test input of every inferred clock gate is tied to test_mode then"
+
+# Constant response bits
+# The port answers OKAY (0) or SLVERR (2) only, as the interface specifies, so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY or SLVERR, so bit 0 of each response is always 0"
+
+# Reset synchronisers
+# Each reset is asserted asynchronously and released through its own two-stage synchroniser.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core_sync.sync_q"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the core domain's two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_resets.u_axi_sync.sync_q"]
+modes = ["func", "mbist"]
+reason = "axi_rst_n asserts asynchronously and is released through the AXI domain's two-stage synchroniser"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in is read only in shift; in func and mbist scan_en is 0, so every scan mux selects its functional input"
