@@ -28,7 +28,8 @@ Findings
      - The synchronised core reset, held four cycles past its release, is ORed into the enable of every root and unit
        clock gate.
      - ``rstore_tb`` runs ``reset_core`` and ``gating``; gate-level runs from three random starts and all ones on the
-       routed slice (``gatesim`` of the slice's sign-off run, ``runs/slice-route.rst``), the top's in ``runs/top-route.rst``.
+       routed slice and on the routed top (``gatesim`` of each level's whole sign-off run, ``runs/slice-route.rst`` and
+       ``runs/top-route.rst``).
    * - DR2
      - high
      - A ``wake`` that is one cycle ahead lets one edge through. An isolated group into an idle slice is either never
@@ -80,7 +81,9 @@ Findings
      - The slice insertion delay is held at or below 300 ps at the slow corner, and the ``busy`` output delay of the
        slice is derived from that cap.
      - ``scripts/layout_figures.sh`` on the routed slice: 458.1 ps at most, so the cap is missed (listed in
-       ``signoff/pending``); slice and top sign-off timing in ``runs/slice-route.rst`` and ``runs/top-route.rst``.
+       ``signoff/pending``); slice and top sign-off timing in ``runs/slice-route.rst`` and ``runs/top-route.rst``;
+       ``scripts/flat_timing.sh``, which times ``u_slice0``'s ``busy`` into ``u_clock_root.busy_q[0]`` at -94.2 ps
+       at the slow corner.
    * - DR9
      - medium
      - The slice's IR share and its power at the top were judged at its own bench power, which keeps few groups in
@@ -104,8 +107,9 @@ Findings
        command payload), which can go metastable or split, and nothing repairs the domain that is not being reset.
      - Two plain flops follow each reset synchroniser. Every synchronous reset, clock-gate reset term and reset status
        is taken from the second, so assertion is synchronous as well as release.
-     - Structure of ``rstore_resets`` (crossings check of the top's sign-off run, ``runs/top-route.rst``); ``rstore_tb``
-       reset runs.
+     - ``rstore_tb`` reset runs. The top's whole sign-off run found both synchronisers but had no ``[[crossing]]``
+       entry for them; the entries are now in the configuration and are judged by the next whole run
+       (``runs/top-route.rst``).
    * - R3
      - medium
      - A drain start written while a drain or the BIST runs was legal. Reloading the engine's counters would lose the
@@ -148,10 +152,11 @@ Points settled in the specification
      - top placement runs (``runs/top-place.rst``)
    * - The SRAM share of partial-load power.
      - Three slices are gated at their root in the partial-load workload.
-     - ``scripts/power_figures.sh`` (``runs/top-route.rst``)
+     - ``scripts/power_figures.sh`` on the placed databases; on the routed ones its clock model stops the top's
+       measurement (``runs/top-route.rst``)
    * - The FIFO SRAMs at peak load.
      - They count at twice the one-access figure for IR, being read and written in every cycle.
-     - the FIFO SRAMs' 3.0 mW in the top's sign-off limits, IR check of the top's run (``runs/top-route.rst``)
+     - the FIFO SRAMs' 3.0 mW in the top's sign-off limits; the IR check of the top's whole run (``runs/top-route.rst``)
    * - S1 holds 70 address matches and an oldest-first pick among 64 entries in one cycle.
      - The in-flight table has six entries (S2 to S7). Eligible bits are registered a cycle ahead, the new op's
        compares are made in S0, and the queue closes its gap a cycle after an issue.

@@ -96,7 +96,9 @@ Sign-off run
 ------------
 
 The whole ``signoff run signoff/rstore_slice.toml`` on the routed slice of commit ``39ac5ff`` ended FAIL only on
-stale pending rows. Everything else passed except these items, now in ``signoff/pending``::
+stale pending rows. The layout was rebuilt from an empty build folder at commit ``ee2e4ed`` with the same figures,
+and its whole run with ``--record`` at commit ``a9f659c`` ended ``SIGNOFF OPEN`` (24 passed; open: ir, slack,
+clocks, electrical). Everything else passed except these items, now in ``signoff/pending``::
 
     slack   setup/func/SS : -0.051432 ns ... 43 of 12895 endpoints miss, by 0.542 ns in all
     slack   hold/shift/SS : -0.015082 ns ... u_replay.g_macro[2].u_sram.bist_addr[1] ... to s1_payload_q[138]/SI
@@ -136,5 +138,13 @@ crossings now pass.
      - 1.92% (share 0.6%)
 
 The routed tree is far slower than its estimate, which the builder made with M5's resistance on every clock wire.
-Where the routed clock wires went was not traced in this pass. The tree, the scan enable net (to be buffered as a
+The latest register, ``s0_data_q[9]`` at 458.1 ps, sits behind a one-drive clock gate whose output drives 13.9 fF
+at 218 ps of slew and 97.8 ps of delay, after two delay buffers that the builder put on the free branch to balance
+the gated ones (a report of ``final.odb`` with ``final.spef``, run by hand)::
+
+    1   13.9  218.2   97.8 1093.2 ^ _66782_/GCLK (ICGx1_ASAP7_75t_R)
+              220.3   11.5 1104.7 ^ clkbuf_0__34239_/A (BUFx16f_ASAP7_75t_SL)
+
+The same late clock at the input registers costs nine hold buffers (290 ps) on each ``in_data`` bit. Every clock
+gate is an ``ICGx1``, because ``ICG*`` is among the cells that synthesis and repair may not use. The tree, the scan enable net (to be buffered as a
 fan-out tree at placement) and the replay SRAMs' supply straps are the work of the next pass.
