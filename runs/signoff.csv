@@ -1,0 +1,34 @@
+name,figure,value
+rstore,bench_idle_end_ns,4358
+rstore,bench_idle_start_ns,2356
+rstore,bench_ingress_cycles_1024,64
+rstore,bench_partial_end_ns,4315
+rstore,bench_partial_start_ns,2500
+rstore,bench_workload_end_ns,3378
+rstore,bench_workload_start_ns,2289
+rstore,cell_area_um2,5843.69
+rstore,core_area_um2,137501
+rstore,die_area_um2,139662
+rstore,excepted_endpoints,344
+rstore,exceptions,11
+rstore,hold_slack_ns,-0.419425
+rstore,max_delays_ns,2.8333
+rstore,period_ns,0.8333
+rstore,power_mw,479.351
+rstore,setup_slack_ns,-0.286106
+rstore,synth_cells,25614
+rstore,timed_endpoints,52035
+rstore,wire_length_um,825672
+rstore_slice,bench_group_latency_cycles,9
+rstore_slice,cell_area_um2,6075.89
+rstore_slice,core_area_um2,22080.8
+rstore_slice,die_area_um2,22740.2
+rstore_slice,excepted_endpoints,0
+rstore_slice,exceptions,5
+rstore_slice,hold_slack_ns,-0.015082
+rstore_slice,period_ns,0.8333
+rstore_slice,power_mw,93.55
+rstore_slice,setup_slack_ns,-0.051432
+rstore_slice,synth_cells,38528
+rstore_slice,timed_endpoints,39315
+rstore_slice,wire_length_um,318137
