@@ -107,8 +107,7 @@ Findings
        command payload), which can go metastable or split, and nothing repairs the domain that is not being reset.
      - Two plain flops follow each reset synchroniser. Every synchronous reset, clock-gate reset term and reset status
        is taken from the second, so assertion is synchronous as well as release.
-     - ``rstore_tb`` reset runs. The top's whole sign-off run found both synchronisers but had no ``[[crossing]]``
-       entry for them; the entries are now in the configuration and are judged by the next whole run
+     - ``rstore_tb`` reset runs; the crossings check of the top, whose ``reset`` entries for both synchronisers pass
        (``runs/top-route.rst``).
    * - R3
      - medium

@@ -160,7 +160,8 @@ on extracted wires; earlier stages use estimated wires.
      - not routed
      - 
      - ``slice-route.rst``
-   * - first full pass, routed, whole sign-off run (commit ``39ac5ff``)
+   * - first full pass, routed, whole sign-off run (commit ``39ac5ff``; rebuilt at ``ee2e4ed`` with the same
+       figures, whole run at ``a9f659c``)
      - slice
      - GDS, whole sign-off run
      - -51.4 / -51.4 ps
@@ -179,4 +180,34 @@ on extracted wires; earlier stages use estimated wires.
      - not routed
      - not routed
      - 
+     - ``top-route.rst``
+   * - tree without the slices' insertion delay, repair per mode
+     - top
+     - clock tree
+     - -285.0 / -285.0 ps
+     - 
+     - -321.6 ps (func)
+     - not routed
+     - not routed
+     - 
+     - ``top-route.rst``
+   * - global route at 10%, func repair for slew only
+     - top
+     - global route
+     - -273.0 ps (func)
+     - 
+     - -421.5 ps
+     - 0
+     - not routed
+     - 
+     - ``top-route.rst``
+   * - first full pass, routed, whole sign-off run (layout of ``ee2e4ed``, run at ``a9f659c``)
+     - top
+     - GDS, whole sign-off run
+     - -286.1 / -286.1 ps
+     - -53.3 ns (861 endpoints)
+     - -419.4 ps
+     - 0
+     - 0 router, 0 judged DRC
+     - 5,844 + 93,067 um\ :sup:`2`, 72.0%
      - ``top-route.rst``
