@@ -10,24 +10,27 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # Straps over the whole block
 # M7 runs across the slices and picks up their M6 supply pins. M7 straps must sit on tracks and use a width from
-# the layer's table, so the pair spacing and the pitch are whole multiples of the 0.064 um track pitch.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.88 -offset 2.568 -snap_to_grid
+# the layer's table, so the pair spacing and the pitch are whole multiples of the 0.064 um track pitch. At a pitch
+# of 10.88 um the slices' supply current crowded into the few M7 straps near their centres.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.44 -offset 2.568 -snap_to_grid
 
 # Bump straps
-# The bumps stand on a 50 um grid from (25, 25) with VDD and VSS alternating, so a VDD and a VSS strap pass
-# under every bump column and row, 6 um apart, and another pair runs halfway between.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch 25.0 -offset 20.12
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.4 -pitch 25.0 -offset 20.12
+# M8 and M9 carry nothing but supply, so they are as wide as their spacing rules allow: 2 um on M8 (its largest
+# width) and 4 um on M9, 1 um apart. Every bump's pad then covers two straps of its own net. With 1.6 um straps at a
+# 25 um pitch, spreading from the bumps alone took about 10 mV.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 1.5
 
 # Vias between the layers
 # Cut pitches are set where pdngen's own arrays break the kit's rules: V6 cuts need 45 nm between them, and
-# V8 arrays at the default pitch fail the GDS check.
+# V8 arrays at the default pitch fail the GDS check. The V8 arrays are also thinned to a 0.25 um pitch, since full
+# arrays on every crossing of the wide straps would add about three million cuts.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.25 0.25}
 
 # Slice supplies
 # Each slice brings VDD and VSS as M6 straps across its width, which the M7 straps cross.
