@@ -309,6 +309,30 @@ band 380 um away. The FIFO, the band and the drain with the assembler have their
 the registers and counters rely on the gates that synthesis infers from their enables. Inside each unit,
 synthesis puts clock gates on register enables. The test input of every clock gate is ``test_mode``.
 
+Clock tree
+~~~~~~~~~~
+
+The root mux stands in the centre column on the slices' north edge, and a port buffer drives the column from the
+``clk`` pin at the south edge. The four slice gates stand beside the root mux and take the clock straight from it.
+Each drives its slice's ``clk`` pin through a trunk of buffers along the north band, one at least every 70 um, so
+that a slice's pin is clocked about 110 ps after the root (slices 1 and 2) or 200 ps (slices 0 and 3) before the
+balance below. The tree builder builds the rest from the root. Before it runs, every other clock gate, the unit
+gates and the ones that synthesis infers, is split into copies by location until the registers of each copy lie
+within 60 um, so that a gated branch is a local one. A gate that clocked registers over 250 um of the north band
+would otherwise start a tree of its own that reached them 300 ps after the root. Every gate and clock mux uses the
+SLVT cell, like the tree's buffers, so that delays along every branch scale alike between the corners.
+
+The built tree is then balanced in three steps, at the slow corner:
+
+* Each leaf of the root clock whose registers are clocked before three quarters of the root clock's registers gets
+  a chain of small buffers between the leaf and its registers, to within 15 ps of that arrival. The leaves on the
+  free clock pass no gate, and the tree builder does not balance gated against free branches.
+* Each slice's trunk gets delay buffers at its start, so that its registers (the arrival at its pin plus the mean of
+  the view's shortest and longest clock tree paths) are clocked with the top's registers on average.
+* ``axi_clk`` gets delay buffers after its mux, to the mean arrival of the register file's registers, and the scan
+  clock reaches each mux as much later than the root mux as the mux's own clock does in ``func``, so that ``shift``
+  sees the same skew between the two clock domains.
+
 Reset, seed and drain timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -405,12 +429,15 @@ shared between the levels. The budgets count from the mean clock arrival at the 
      - 550 ps
      - see below
 
-``busy`` is captured in a register beside the slice's root clock gate, which is clocked from the root, while the
-slice launches it only after the gate, the trunk and the slice's own tree. The capture side therefore loses the
-slice's insertion delay (at most 300 ps at the slow corner), the trunk with its gate (130 ps), about 200 um of wire
-back to the root (100 ps) and the setup there (20 ps), which is 550 ps of the 833 ps cycle. The slice keeps the
-remaining 258 ps for its ``busy`` register and its route to the pin. That is also why the slice's insertion delay is
-capped at 300 ps.
+``busy`` is captured in a register beside the slice's root clock gate, while the slice launches it only after the
+gate, the trunk and the slice's own tree. The budget was set for a capture register clocked from the root, which
+loses the slice's insertion delay (at most 300 ps at the slow corner), the trunk with its gate (130 ps), about 200 um
+of wire back to the root (100 ps) and the setup there (20 ps), which is 550 ps of the 833 ps cycle. The slice keeps
+the remaining 258 ps for its ``busy`` register and its route to the pin. That is also why the slice's insertion
+delay is capped at 300 ps. In the layout the capture register sits on the balanced tree, with the slice's
+registers, and the budget holds with room to spare. The root gates themselves take the clock from the root, so
+their enables, launched on the balanced tree, have about 290 ps at the slow corner for the gate's setup and the OR of
+the enable terms.
 
 IR drop
 ~~~~~~~
@@ -469,6 +496,26 @@ Power grid
 The slice grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top adds M7, M8 and M9 straps
 over the whole block and joins the slices' M6 pins from M7. The IR sources are the bump array at a 50 um pitch, VDD
 and VSS alternating, each bump given as points on the M9 straps under its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (each net)
+     - Pitch of a VDD and VSS pair
+   * - M7
+     - 0.544 um, crossing the slices' M6 pins
+     - 5.44 um
+   * - M8
+     - 2.0 um, the layer's largest width
+     - 6.0 um
+   * - M9
+     - 4.0 um
+     - 10.0 um
+
+M8 and M9 carry no signals, so they are as wide as their spacing rules allow. Each bump's pad is taken as 20 um
+square, which covers two M9 straps of its own net, and ``flow/top/bumps.tcl`` gives each of them points every 2 um
+under the pad (``signoff/rstore_bumps.toml``).
 
 Verification
 ------------

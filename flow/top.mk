@@ -92,13 +92,22 @@ $(TOP_OUT)/reports/3_place_band.txt: $(TOP_OUT)/3_place.odb flow/top/congestion.
 
 cts-top: $(TOP_OUT)/4_cts.odb
 
-$(TOP_OUT)/4_1_cts.odb: $(TOP_OUT)/3_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl $(BACKEND_SCRIPTS) \
+$(TOP_OUT)/4_1_cts.odb: $(TOP_OUT)/3_place.odb flow/scripts/cts.tcl flow/top/clock_structure.tcl $(BACKEND_SCRIPTS) \
   flow/top/backend.mk $(SLICE_VIEWS)
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=cts LOG_NAME=4_1_cts
 
-$(TOP_OUT)/4_2_repair_mbist.odb: $(TOP_OUT)/4_1_cts.odb flow/scripts/repair_cts.tcl
+# Balance the built tree in a session of its own
+$(TOP_OUT)/4_1_balance.odb: $(TOP_OUT)/4_1_cts.odb flow/top/clock_balance.tcl flow/scripts/balance.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE_SCRIPT=$(abspath flow/top/clock_balance.tcl) LOG_NAME=4_1_balance
+
+# Buffer the test controls, which every mode holds constant, so that repair leaves them alone
+$(TOP_OUT)/4_1_fanout.odb: $(TOP_OUT)/4_1_balance.odb flow/scripts/fanout_tree.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=fanout_tree FANOUT_FROM=4_1_balance.odb FANOUT_TO=4_1_fanout.odb \
+	  LOG_NAME=4_1_fanout
+
+$(TOP_OUT)/4_2_repair_mbist.odb: $(TOP_OUT)/4_1_fanout.odb flow/scripts/repair_cts.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=repair_cts SIGNOFF_MODE=mbist \
-	  REPAIR_FROM=4_1_cts.odb REPAIR_TO=4_2_repair_mbist.odb LOG_NAME=4_2_repair_mbist
+	  REPAIR_FROM=4_1_fanout.odb REPAIR_TO=4_2_repair_mbist.odb LOG_NAME=4_2_repair_mbist
 
 $(TOP_OUT)/4_3_repair_shift.odb: $(TOP_OUT)/4_2_repair_mbist.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=repair_cts SIGNOFF_MODE=shift \

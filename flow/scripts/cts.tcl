@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
+# Set up the level's own clock structure
+if {[info exists ::env(CTS_STRUCTURE)]} {
+  source $::env(CTS_STRUCTURE)
+}
+
 # Move each clock gate to the registers that it gates
 # Placement leaves a gate beside its enable logic, up to 40 um from its registers, and the tree then starts its
 # gated branch at the registers. The one-drive gate cannot drive that wire: after global routing its output slew
@@ -72,7 +77,8 @@ if {[info exists ::env(CTS_BLOCK_DELAY)] && !$::env(CTS_BLOCK_DELAY)} {
 }
 clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets {*}$block_delay
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets {*}$block_delay \
+  {*}[expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
 
 # Collect the leaf nets below a clock net
 # A leaf drives flops, never only clock gates. The walk follows the tree's buffers, its delay buffers included,
@@ -129,11 +135,6 @@ foreach entry $sram_pins {
   $iterm connect $best
   puts [format "cts: %s/%s on %s (%.1f um from its driver)" [$inst getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
-}
-
-# Balance the tree against the blocks' latency and between the clocks
-if {[info exists ::env(CTS_BLOCKS)]} {
-  source $::env(FLOW_DIR)/scripts/balance.tcl
 }
 
 # Legalize the tree buffers

@@ -6,24 +6,44 @@ export SLOW_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64
 export FAST_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(SLICE_OUT)/rstore_slice_fast.lib
 
 # Clock tree
-# Each slice's root gate drives the slice alone, so the tree builder leaves that net to its wire repair, and the
-# balance below accounts for the slice's latency. The FIFO SRAMs are hung on the register tree.
+# flow/top/clock_structure.tcl sets up the root, the slices' root gates with their trunks, the split clock gates and
+# the scan clock's trunk before the tree builder runs. The FIFO SRAMs are hung on the register tree.
 export CTS_SRAMS = fakeregfile_64x64
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 40
 export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS = 4
+export CTS_STRUCTURE = $(FLOW_DIR)/top/clock_structure.tcl
+export CTS_ROOT_PORT = clk
+export CTS_SCAN_PORT = scan_clk
+export CTS_TRUNK_STEP = 70
+# Gates are split until the registers of each part lie within 60 um.
+export CTS_GATE_DIAMETER = 60
 
 # Clock balance
-# With the slices' insertion delay in its balance, the tree builder delayed every top register by about 400 ps,
-# the root gates' enable registers too, whose paths to the gates then failed by 550 ps. The tree is therefore built
-# without it, so the top's registers stay at the root as the port budgets assume, and the difference to the slices'
-# registers is reported. axi_clk is brought to the register file's registers.
+# flow/top/clock_balance.tcl times the built tree in a session of its own. The slices are no sinks of the tree, so
+# their insertion delay stays out of it (CTS_BLOCK_DELAY = 0); their trunks are delayed to the top's registers
+# instead, axi_clk is brought to the register file's registers, and the scan clock to the same skew.
 export CTS_BLOCK_DELAY = 0
+# Leaves earlier than three quarters of the root clock's registers get chains of buffers of the tree's own threshold
+# voltage, whose first estimate is 14 ps a buffer, to within 15 ps of that arrival. RVT chains that matched at the
+# slow corner ran 46 ps early at the fast one, which is hold that repair had to buy back.
+export CTS_LEAF_BALANCE = 75
+export CTS_LEAF_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
+export CTS_LEAF_DRIVE_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_LEAF_BUFFER_PS = 14
+export CTS_LEAF_TOLERANCE_PS = 15
 export CTS_BLOCKS = rstore_slice
 export CTS_BLOCK_CLOCK_PIN = clk
 export CTS_BALANCE_CLOCKS = axi_clk u_regs
+
+# Test control trees
+# Groups of up to 24 pins within 40 um get a buffer each, then groups of eight buffers within 120 um and 400 um.
+export FANOUT_NETS = scan_en test_mode
+export FANOUT_LEVELS = {24 40} {8 120} {8 400}
+export FANOUT_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
+export FANOUT_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Routing
 # Repair on the global route in func, and for slew and load only

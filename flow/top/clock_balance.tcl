@@ -1,0 +1,22 @@
+# Clock balance
+
+# The built tree is timed in a session of its own. Timed in the tree builder's session, the top's registers read
+# 170 to 270 ps later than when the same database was read again, and the balance followed the wrong figures.
+source $::env(FLOW_DIR)/scripts/read_corners.tcl
+source $::env(FLOW_DIR)/scripts/level_checks.tcl
+read_db $::env(LEVEL_OUT)/4_1_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SIGNOFF_MODE) func
+read_constraints
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
+set block [ord::get_db_block]
+
+# Balance the leaves, the blocks and the other clocks
+source $::env(FLOW_DIR)/scripts/balance.tcl
+
+# Legalize the new buffers
+detailed_placement
+check_legal
+write_db $::env(LEVEL_OUT)/4_1_balance.odb
