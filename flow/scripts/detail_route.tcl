@@ -9,9 +9,9 @@ file mkdir $::env(LEVEL_OUT)/reports
 detailed_route -output_drc $::env(LEVEL_OUT)/reports/5_2_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
-# Check antennas and opens
-# The kit's technology file has no antenna rules, so the check can only confirm that.
-check_antennas -report_file $::env(LEVEL_OUT)/reports/5_2_antenna.rpt
+# Check for opens
+# Antennas are left to sign-off: the kit's technology file has no antenna rules, and the flow's own check took
+# 19 minutes at the slice and 26 at the top only to confirm that.
 if {![design_is_routed]} {
   error "detail_route: nets left unrouted"
 }
