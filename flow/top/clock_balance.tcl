@@ -1,7 +1,7 @@
 # Clock balance
 
-# The built tree is timed in a session of its own. Timed in the tree builder's session, the top's registers read
-# 170 to 270 ps later than when the same database was read again, and the balance followed the wrong figures.
+# The built tree is balanced in a stage of its own, so that a change to the balance restarts from the built tree.
+# Clocks are propagated before the wires are estimated, as in the repair stages that follow.
 source $::env(FLOW_DIR)/scripts/read_corners.tcl
 source $::env(FLOW_DIR)/scripts/level_checks.tcl
 read_db $::env(LEVEL_OUT)/4_1_cts.odb
