@@ -92,8 +92,20 @@ read_lengths() {
 
 # Map every threshold flavour onto the kit's models
 # The kit ships Verilog for the R cells only. L and SL cells have the same function and pins.
+# Verilator also refuses a net that has the name of an instance, which the clock and buffer trees' scripts give
+# their nets, so such a net is renamed in the copy.
 to_r_cells() {
-  sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$1" > "$2"
+  sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$1" | python3 -c '
+import re, sys
+text = sys.stdin.read()
+instances = set(re.findall(r"^\s*[A-Za-z0-9_]+\s+([A-Za-z_][A-Za-z0-9_]*)\s*\(", text, re.M))
+wires = set(re.findall(r"^\s*wire\s+([A-Za-z_][A-Za-z0-9_]*)\s*;", text, re.M))
+for name in sorted(instances & wires):
+    text = re.sub(r"(^\s*wire\s+)" + name + r"(\s*;)", r"\g<1>" + name + r"_net\2", text, flags=re.M)
+    text = re.sub(r"\(" + name + r"\)", "(" + name + "_net)", text)
+sys.stderr.write("scan: %d nets renamed apart from instances\n" % len(instances & wires))
+sys.stdout.write(text)
+' > "$2"
 }
 
 # Take the chain lengths from the stitch listings
