@@ -435,9 +435,10 @@ loses the slice's insertion delay (at most 300 ps at the slow corner), the trunk
 of wire back to the root (100 ps) and the setup there (20 ps), which is 550 ps of the 833 ps cycle. The slice keeps
 the remaining 258 ps for its ``busy`` register and its route to the pin. That is also why the slice's insertion
 delay is capped at 300 ps. In the layout the capture register sits on the balanced tree, with the slice's
-registers, and the budget holds with room to spare. The root gates themselves take the clock from the root, so
-their enables, launched on the balanced tree, have about 290 ps at the slow corner for the gate's setup and the OR of
-the enable terms.
+registers, and the budget holds with room to spare. The root gates themselves take the clock from the root, about 580 ps before the
+balanced registers that launch their enables, so an enable keeps about 250 ps of the cycle at the slow corner for
+clock-to-output, the OR of its terms and the gate's setup. The enable logic must therefore stand beside the gates at
+the root.
 
 IR drop
 ~~~~~~~

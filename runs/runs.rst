@@ -211,3 +211,23 @@ on extracted wires; earlier stages use estimated wires.
      - 0 router, 0 judged DRC
      - 5,844 + 93,067 um\ :sup:`2`, 72.0%
      - ``top-route.rst``
+   * - second pass: clock structure and balance, wide M8 and M9, repair per mode
+     - top
+     - clock tree
+     - -268.2 ps (func) / -271.9 ps (mbist)
+     - 
+     - +0.5 ps (func), -72.7 ps (mbist), -48.3 ps (shift)
+     - not routed
+     - not routed
+     - 
+     - ``top-clock-grid.rst``
+   * - second pass, routed, whole sign-off run (layout and run at ``bf470e4``)
+     - top
+     - GDS, whole sign-off run
+     - -421.7 / -421.7 ps
+     - -35.3 ns (883 endpoints)
+     - -25.3 ps (SS), -67.9 ps (FF), -111.9 ps (shift, FF)
+     - 0
+     - 0 router, 0 judged DRC
+     - 
+     - ``top-clock-grid.rst``

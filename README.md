@@ -8,12 +8,12 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 
 ![The routed block: four slices in a row, the centre column with the FIFO SRAMs, the north band above and the south band below](runs/rstore_route.png)
 
-**Status: first full pass, not signed off.** Both levels have been carried from placement to GDS in one rebuild
-from an empty build folder at commit `ee2e4ed`, and each has had a whole `signoff run` in every mode (`func`,
-`shift`, `mbist`) at the slow, typical and fast corners, at commit `a9f659c`. The slice ends SIGNOFF OPEN. The top ends
-SIGNOFF FAIL only on pending rows written before it was routed, which are now replaced by its misses.
-Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit `d8d52da` (see the
-specification, section RTL freeze). The routed slice is in `runs/rstore_slice_route.png`.
+**Status: not signed off.** Both levels have been carried from placement to GDS and through a whole `signoff run` in
+every mode (`func`, `shift`, `mbist`) at the slow, typical and fast corners. The slice's figures are from its first
+full pass (layout of commit `ee2e4ed`, run at `a9f659c`), and it ends SIGNOFF OPEN. The top's are from its second
+pass, with a rebuilt clock structure and power grid on the same slice (layout and run at commit `bf470e4`), and it
+ends SIGNOFF OPEN. Every miss stands in `signoff/pending` with its figure and cause. The RTL is frozen at commit
+`d8d52da` (see the specification, section RTL freeze). The routed slice is in `runs/rstore_slice_route.png`.
 
 ## Targets and results
 
@@ -21,27 +21,27 @@ specification, section RTL freeze). The routed slice is in `runs/rstore_slice_ro
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Setup at the slow corner, routed, func / mbist | no violation | slice -51.4 / -51.4 ps, top -286.1 / -286.1 ps | whole sign-off runs, `runs/slice-route.rst`, `runs/top-route.rst` |
-| Hold at every corner, routed, every mode | no violation | slice -15.1 ps (scan paths), top -419.4 ps | same |
+| Setup at the slow corner, routed, func / mbist | no violation | slice -51.4 / -51.4 ps, top -421.7 / -421.7 ps (883 endpoints) | whole sign-off runs, `runs/slice-route.rst`, `runs/top-clock-grid.rst` |
+| Hold at every corner, routed, every mode | no violation | slice -15.1 ps (scan paths), top -111.9 ps (shift, fast corner) | same |
 | Slice insertion delay, slow corner | at most 300 ps | 458.1 ps (mean 343.8 ps) | `scripts/layout_figures.sh` on the routed slice |
 | Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
 | Channels between slices | at most 12 um | 10.04 um (both) | `scripts/layout_figures.sh` on the routed top |
-| SLVT share of instances | at most 32% | slice 10.6%, top 5.5% of its own cells, 9.6% of the whole block | `scripts/layout_figures.sh` |
-| Static IR drop at 1.25 x peak power | 3% per rail (slice 0.6%, top 1.8% at peak) | slice 1.92%, top 13.98% (VDD) and 35.92% (VSS) | sign-off runs; map in `runs/rstore_ir_map.png` |
-| Idle standard-cell power | 15% of full load | 3.4% (2.2 of 64.7 mW), on the placed databases | `scripts/power_figures.sh` |
-| Partial-load power | 40% of full load | 21.0% (23.6 of 112.6 mW), on the placed databases | `scripts/power_figures.sh` |
-| Peak workload power | reported | 112.6 mW (64.7 mW standard cells, 47.9 mW SRAMs), on the placed databases | `scripts/power_figures.sh` |
-| DRC, LVS, antennas | clean | both levels clean (the top's deck on 286 of its 1,428 windows), no antenna rules in the kit | sign-off runs |
+| SLVT share of instances | at most 32% | slice 10.6%, top 11.5% of its own cells, 11% of the whole block | `scripts/layout_figures.sh` |
+| Static IR drop at 1.25 x peak power | 3% per rail (slice 0.6%, top 1.8% at peak) | slice 1.92%, top 3.10% (VDD) and 3.06% (VSS) | sign-off runs; map in `runs/rstore_ir_map.png` |
+| Idle standard-cell power | 15% of full load | 6.8% (7.05 of 104.0 mW), routed, extracted wires | `scripts/power_figures.sh` |
+| Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), routed, extracted wires | `scripts/power_figures.sh` |
+| Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), routed, extracted wires | `scripts/power_figures.sh` |
+| DRC, LVS, antennas | clean | both levels clean (the top's deck on 286 of its 1,428 windows, second pass), no antenna rules in the kit | sign-off runs |
 | Line and branch coverage | 90% | slice 99.1 / 98.6%, top 99.0 / 98.6% | whole sign-off runs |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | whole sign-off runs |
 | Scan shift through every chain | every chain | 8 slice and 40 top chains pass on the routed netlists | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
-| Flat timing across the hierarchy | no violation | slow corner: setup -344.9 ps (func, mbist), hold -419.4 ps; fast corner: setup -76.4 ps, hold -382.7 ps (func, mbist) | `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy | no violation | slow corner: setup -421.7 ps, hold -33.5 ps (func, mbist); fast corner: setup -97.5 ps, hold -73.2 ps, and -111.9 ps in shift | `scripts/flat_timing.sh` |
 
 The IR map of the top at peak load is `runs/rstore_ir_map.png`. The coverage, throughput and latency figures are from
-the whole sign-off runs as well. The three workload figures are estimates from the placed databases with
-estimated wires: on the routed ones the script's clock model stops the top's measurement (listed in
-`signoff/pending`).
+the whole sign-off runs as well. The three workload figures are measured on the routed databases of both levels
+with extracted wires, from the top's second pass; the first pass's estimates from the placed databases (peak
+112.6 mW, idle ratio 0.034, partial ratio 0.210) left out the routed clock trees.
 
 ## What is closed and what is open
 
@@ -54,11 +54,15 @@ each level. At the slice, routing, DRC, LVS, equivalence, gate-level simulation 
 included), crossings and power pass. At the top, routing, DRC, LVS, equivalence, gate-level simulation, coverage,
 mutants, the bench and power pass, and the channels and the SLVT share meet their targets.
 
-Open, each in `signoff/pending`: setup and hold at both levels, the clock trees (the slice's insertion delay and port
-skew, the top's spread of 449 to 1,142 ps), the unbuffered scan enable nets, static IR drop at both levels (the
-top's VSS grid above all), and the top's open level, which follows the slice's. The ECO stage on the routed database only
-reports, because threshold swaps crash `repair_timing` on a routed database in this OpenROAD build and incremental routing of ECO hold buffers broke
-the kept wires. The `signoff` command is the project's sign-off; no level has SIGNOFF PASS.
+Open, each in `signoff/pending`: setup and hold at both levels (at the top, the root gates' enable paths and the
+inputs of the two outer slices, whose routed trunks came 150 ps early), the clock trees (the slice's insertion delay
+and port skew, the top's port register skew of 63.4 ps against 41.7 ps and a clock slew of 101 ps at the end of one
+delay chain), the slice's unbuffered scan enable and the top's tie cell that drives 583 pins, static IR drop at both
+levels, and the top's open level, which follows the slice's. The top's second pass (`runs/top-clock-grid.rst`) brought
+its latest register from 1,142 ps to 790.6 ps after the root and its port register skew from 307.3 ps to 63.4 ps, its hold
+from -419.4 ps to -111.9 ps, and its IR drop from 36% to 3.1%. The ECO stage on the routed database only reports, because threshold
+swaps crash `repair_timing` on a routed database in this OpenROAD build and incremental routing of ECO hold buffers
+broke the kept wires. The `signoff` command is the project's sign-off; no level has SIGNOFF PASS.
 
 ## Using the repository
 
