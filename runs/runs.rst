@@ -310,7 +310,27 @@ on extracted wires; earlier stages use estimated wires.
      - -65.0 ps before repair, -44.1 ps after slew repair (func)
      - 
      - -37.4 ps before repair, -38.2 ps after
-     - 126 gcells (139 tracks) on the first route
-     - not routed
+     - 126 gcells (139 tracks) on the first route; the stage's report after 50 iterations lists 4 gcells, one track each
+     - routed, see the next row
+     - 
+     - ``top-rebuild.rst``
+   * - detailed route of the global route of ``ca4d2c2``, stopped in pass 14 at the end of the working session
+     - top
+     - detailed route
+     - 
+     - 
+     - 
+     - 4 gcells, one track each, in the stage's report
+     - 33,076, 9,995, 8,544 after passes 0 to 2; 347 after pass 13
+     - 
+     - ``top-rebuild.rst``
+   * - slice with busy on the north edge, output buffers at far pins, ECO hold margin 8 ps (not in the flow)
+     - slice
+     - ECO in mbist, stopped
+     - +10.3 ps on the global route (func)
+     - 
+     - +8.1 ps on the global route (func)
+     - 
+     - 0 after detailed route; ECO stopped by DRT-1231
      - 
      - ``top-rebuild.rst``

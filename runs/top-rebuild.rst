@@ -341,3 +341,90 @@ balance still matches arrivals at the slow corner only.
 
 The top has not been routed in detail on the current slice, and no sign-off run, flat timing, layout figures, power
 figures or top scan shift were made on it in this pass.
+
+Detailed route of the global route of ``ca4d2c2``
+--------------------------------------------------
+
+The stage's own congestion report of that global route (``reports/5_1_grt_congestion.rpt``, written after its 50
+congestion iterations) lists four gcells, each one track over, at x = 370 to 392 um in the north and south bands, so
+the route was taken into detailed routing (``make`` to ``5_2_route.odb``, 8 threads, flow of commit ``ca4d2c2``),
+with setup -44.1 ps left to the ECO stage. The violation count after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - Violations
+     - 33,076
+     - 9,995
+     - 8,544
+     - 2,303
+     - 1,481
+     - 1,083
+     - 977
+     - 906
+     - 878
+     - 595
+     - 424
+     - 398
+     - 359
+     - 347
+   * - Minutes
+     - 33.2
+     - 41.7
+     - 29.0
+     - 20.1
+     - 11.4
+     - 8.9
+     - 7.4
+     - 9.3
+     - 12.4
+     - 13.1
+     - 19.8
+     - 21.9
+     - 22.6
+     - 32.4
+
+After pass 13 the 347 markers were mostly end-of-line keep-outs and shorts on M2 to M4::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short               16      1     24      1     16      0     11      0     14      0      2
+    eolKeepOut          21      0     29      0     71      0     21      0     15      0      6
+
+The run was still in pass 14 when the working session ended, so it gave no routed database. The first passes left
+more markers than the route of ``6d37887`` (33,076 and 9,995 against 25,885 and 5,937), on the horizontal layers M2
+and M4 that the bands' buses and the cell pins share, and the last passes removed only a few markers each while
+taking longer. The route is therefore not clean enough to converge in one working session; the band's use of M2 and
+M4 around the root is what the next run has to relieve before detailed routing (for example a larger adjustment on
+M2 and M4 in the bands, or the band buses moved up to M6), and it has not been tried.
+
+No ECO, sign-off run or figure of the routed top came from this run.
+
+Slice layout with busy on the north edge
+----------------------------------------
+
+A new slice layout was built to its detailed route in a build folder of its own, from the flow of commit
+``50bb303`` with three changes: ``busy`` on the slice's north edge at the end that faces the centre column, a buffer
+at the pin for every output whose driver is placed more than 10 um away (the five long-wire outputs of
+``views-check.rst``), and hold repaired to 8 ps in every ECO mode. Its global route read +10.3 ps setup and +8.1 ps
+hold in ``func``, and its detailed route ended with no violations. The ECO stage in ``mbist`` then stopped::
+
+    [ERROR DRT-1231] Pin s1_payload_q\[137\]$_DFF_P_/SE does not have access point
+
+after it had placed 24 hold buffers and swapped 7 cells (setup 2.62 ps, hold 8.12 ps). The legalization of the new
+buffers left a flop's scan-enable pin without an access point. The changes are not in the flow, and this layout is
+not the signed-off one.

@@ -15,10 +15,7 @@ below its clock gates, which brought its latest register from 311.2 to 250.4 ps,
 clock branch with lockup latches, which removed the last hold miss. The top is being rebuilt on the new slice.
 Its clock is now built as one tree per region (north band, south band, centre column), so that no branch crosses a
 slice, and on its global route the registers come within 19 ps of the tree's estimate (270 ps before) with the port
-registers spread over 37.4 ps. With the flow of commit `ca4d2c2`, its
-global route reads setup -44.1 ps and hold -38.2 ps in `func` with an overflow of 139 tracks in the north band, so it
-has not been routed in detail; its figures below are still those of its second pass (layout and run at commit
-`bf470e4`, on the previous slice), which ended SIGNOFF OPEN. Every miss stands in `signoff/pending` with its figure
+registers spread over 37.4 ps. With the flow of commit `ca4d2c2`, its global route reads setup -44.1 ps and hold -38.2 ps in `func`, and its detailed route went from 33,076 violations after the first pass to 347 after the fourteenth without finishing, so the top has no routed database on the current slice (`runs/top-rebuild.rst`); its figures below are still those of its second pass (layout and run at commit `bf470e4`, on the previous slice), which ended SIGNOFF OPEN. Every miss stands in `signoff/pending` with its figure
 and cause. The routed slice is in `runs/rstore_slice_route.png`.
 
 ## Targets and results
@@ -62,8 +59,8 @@ synthesis to GDS at both levels, with a restitch stage for the scan chains and a
 database; the hand-off views (`make handoff`); and the slice, which has SIGNOFF PASS.
 
 Open, each in `signoff/pending`: the whole top, which is being rebuilt on the new slice. Its clock trees by region
-and its root cones now agree with the global route, and what stands between it and detailed routing is the overflow
-in the north band west of the root and 44 ps of setup (`runs/top-rebuild.rst`). The flow's own analysis of its new
+and its root cones now agree with the global route, and what stands between it and a routed database is the crowding of M2 to M4 in the bands, where the detailed
+route converges too slowly, and 44 ps of setup (`runs/top-rebuild.rst`). The flow's own analysis of its new
 grid reads 1.81% (VDD) and 2.05% (VSS) against the top's 1.5% share. The slice's timing views now leave out the input
 driving cells and give the earliest clock-to-output at the fast corner; five outputs on long wires remain over the
 project's 5 ps tolerance. The block has no SIGNOFF PASS at the top, and `make signoff` has not yet been run in one
