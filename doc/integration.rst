@@ -368,7 +368,7 @@ slice. Its rebuild on the current slice has reached the clock tree.
        slice's 93.55 mW in at its centre.
    * - top on the current slice
      - The top's rebuild on the current slice has reached its global route, with setup -44.1 ps and hold -38.2 ps
-       in ``func``. Its detailed route did not finish (347 violations after 14 passes, on M2 to M4 in the bands),
+       in ``func``. Its detailed route did not finish (136 violations after 15 passes, on M2 to M4 in the bands),
        so every top figure here is from the second pass.
    * - flat timing across the hierarchy
      - Not rerun on the current slice. In the second pass it missed setup by 421.7 ps and hold by 33.5 ps at the slow

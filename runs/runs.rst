@@ -314,14 +314,14 @@ on extracted wires; earlier stages use estimated wires.
      - routed, see the next row
      - 
      - ``top-rebuild.rst``
-   * - detailed route of the global route of ``ca4d2c2``, stopped in pass 14 at the end of the working session
+   * - detailed route of the global route of ``ca4d2c2``, stopped in pass 15 at the end of the working session
      - top
      - detailed route
      - 
      - 
      - 
      - 4 gcells, one track each, in the stage's report
-     - 33,076, 9,995, 8,544 after passes 0 to 2; 347 after pass 13
+     - 33,076, 9,995, 8,544 after passes 0 to 2; 347 after pass 13, 136 after pass 14
      - 
      - ``top-rebuild.rst``
    * - slice with busy on the north edge, output buffers at far pins, ECO hold margin 8 ps (not in the flow)

@@ -368,6 +368,7 @@ with setup -44.1 ps left to the ECO stage. The violation count after each pass:
      - 11
      - 12
      - 13
+     - 14
    * - Violations
      - 33,076
      - 9,995
@@ -383,6 +384,7 @@ with setup -44.1 ps left to the ECO stage. The violation count after each pass:
      - 398
      - 359
      - 347
+     - 136
    * - Minutes
      - 33.2
      - 41.7
@@ -398,6 +400,7 @@ with setup -44.1 ps left to the ECO stage. The violation count after each pass:
      - 21.9
      - 22.6
      - 32.4
+     - 19.4
 
 After pass 13 the 347 markers were mostly end-of-line keep-outs and shorts on M2 to M4::
 
@@ -405,10 +408,12 @@ After pass 13 the 347 markers were mostly end-of-line keep-outs and shorts on M2
     Short               16      1     24      1     16      0     11      0     14      0      2
     eolKeepOut          21      0     29      0     71      0     21      0     15      0      6
 
-The run was still in pass 14 when the working session ended, so it gave no routed database. The first passes left
+Pass 14 brought them to 136, and the run was still in pass 15 (123 markers at 40%) when the working session
+ended, so it gave no routed database. The first passes left
 more markers than the route of ``6d37887`` (33,076 and 9,995 against 25,885 and 5,937), on the horizontal layers M2
-and M4 that the bands' buses and the cell pins share, and the last passes removed only a few markers each while
-taking longer. The route is therefore not clean enough to converge in one working session; the band's use of M2 and
+and M4 that the bands' buses and the cell pins share, and passes 9 to 13 removed only a few markers each while
+taking longer. The route took over five hours without finishing, which leaves no time in a working session for the
+ECO and sign-off behind it; the band's use of M2 and
 M4 around the root is what the next run has to relieve before detailed routing (for example a larger adjustment on
 M2 and M4 in the bands, or the band buses moved up to M6), and it has not been tried.
 

@@ -15,7 +15,7 @@ below its clock gates, which brought its latest register from 311.2 to 250.4 ps,
 clock branch with lockup latches, which removed the last hold miss. The top is being rebuilt on the new slice.
 Its clock is now built as one tree per region (north band, south band, centre column), so that no branch crosses a
 slice, and on its global route the registers come within 19 ps of the tree's estimate (270 ps before) with the port
-registers spread over 37.4 ps. With the flow of commit `ca4d2c2`, its global route reads setup -44.1 ps and hold -38.2 ps in `func`, and its detailed route went from 33,076 violations after the first pass to 347 after the fourteenth without finishing, so the top has no routed database on the current slice (`runs/top-rebuild.rst`); its figures below are still those of its second pass (layout and run at commit `bf470e4`, on the previous slice), which ended SIGNOFF OPEN. Every miss stands in `signoff/pending` with its figure
+registers spread over 37.4 ps. With the flow of commit `ca4d2c2`, its global route reads setup -44.1 ps and hold -38.2 ps in `func`, and its detailed route went from 33,076 violations after the first pass to 136 after the fifteenth without finishing, so the top has no routed database on the current slice (`runs/top-rebuild.rst`); its figures below are still those of its second pass (layout and run at commit `bf470e4`, on the previous slice), which ended SIGNOFF OPEN. Every miss stands in `signoff/pending` with its figure
 and cause. The routed slice is in `runs/rstore_slice_route.png`.
 
 ## Targets and results
