@@ -137,6 +137,58 @@ set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGN
 set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
 
+# Route again the wires that stop on a worker edge inside a pin
+# The detailed router's incremental pass opens its first workers every 7 global cells from the grid origin. A wire
+# that the first route left ending on such an edge inside a cell pin makes the worker on the other side take the pin,
+# and when none of the pin's access points lies in that worker the router stops with DRT-1231 (slice mbist ECO,
+# s1_payload_q[137]/SE, 5 nm of pin across the edge), also on nets that the ECO did not touch. Reconnecting a pin of
+# such a net hands the net to the global router, which drops its wires, so it is routed afresh below. Clock nets and
+# macro pins are left alone.
+set grid [$block getGCellGrid]
+set edges_x [dict create]
+set edges_y [dict create]
+foreach {axis coordinates} [list x [$grid getGridX] y [$grid getGridY]] {
+  for {set index 0} {$index < [llength $coordinates]} {incr index 7} {
+    dict set edges_$axis [lindex $coordinates $index] 1
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+        lappend points $x $y
+      }
+    }
+  }
+  if {$points eq ""} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set inside 0
+    foreach {x y} $points {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      $iterm disconnect
+      $iterm connect $net
+      lappend rerouted "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+  }
+}
+puts "eco: [llength $rerouted] nets end on a worker edge inside a pin and are routed again"
+foreach entry $rerouted {
+  puts "    $entry"
+}
+
 # Repair what the swaps left
 # The router destroys the wires of every net that a repair touches, and only those nets are routed again below.
 if {[worst_slack max] < $setup_margin} {
@@ -175,6 +227,36 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_legal
+
+# Free the nets of the markers that the router left
+# Each net named in the routed database's own violation report is routed again with the touched ones.
+set freed [dict create]
+set marker_report $::env(LEVEL_OUT)/reports/[file rootname $::env(ECO_FROM)]_drc.rpt
+set markers_before 0
+if {[file exists $marker_report]} {
+  set report [open $marker_report]
+  set text [read $report]
+  close $report
+  set markers_before [regexp -all -line {^\s*violation type:} $text]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: net $name of $marker_report not found"
+    }
+    dict set freed [$net getName] $net
+  }
+}
+set wired 0
+dict for {name net} $freed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wired
+  }
+}
+puts "eco: wires of $wired nets at the routed database's $markers_before violations removed"
 global_route -end_incremental
 
 # Count the nets to route again
@@ -190,21 +272,52 @@ report_worst_slack -min
 
 # Route the touched nets
 # The router keeps every existing wire and routes only the nets without one, then checks the whole layout. Its
-# violation count is the check of the ECO, so it also runs after flavour swaps alone.
+# violation count is the check of the ECO, so it also runs after flavour swaps alone. When it still stops on a pin
+# without access (DRT-1231), that pin's net loses its wires too and the route is run again, at most three times.
+# Violations that the routed database already had may stay, but the ECO may add none.
 if {$swapped + $resized + $added > 0 || [llength $nets] > 0} {
   file mkdir $::env(LEVEL_OUT)/reports
   set drc_report $::env(LEVEL_OUT)/reports/[file rootname $::env(ECO_TO)]_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set log_file $::env(LEVEL_OUT)/logs/$::env(LOG_NAME).log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
+    set log [open $log_file]
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} [read $log]]]
+    close $log
+    if {$attempt >= 3 || $pins eq ""} {
+      error "eco: detailed route stopped on attempt $attempt: $message"
+    }
+    global_route -start_incremental
+    foreach line $pins {
+      regexp {Pin (\S+) does not} $line -> pin_name
+      set pin_name [string map {\\ ""} $pin_name]
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 $slash-1]]
+      set iterm [$inst findITerm [string range $pin_name $slash+1 end]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "eco: pin $pin_name has no net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] removed for pin access at $pin_name"
+      }
+    }
+    global_route -end_incremental
+  }
   set report [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
-  if {$violations > 0} {
-    error "eco: $violations routing violations left, see $drc_report"
+  if {$violations > $markers_before} {
+    error "eco: $violations routing violations left, $markers_before before the ECO, see $drc_report"
   }
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
   }
-  puts "eco: [llength $nets] nets routed again, 0 routing violations"
+  if {$violations > 0} {
+    puts "eco: $violations routing violations left, $markers_before in the routed database, see $drc_report"
+  }
+  puts "eco: [llength $nets] nets routed again, $violations routing violations"
 } else {
   puts "eco: nothing to repair in $::env(SIGNOFF_MODE), the routed database is kept as it is"
 }
