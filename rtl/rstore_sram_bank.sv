@@ -88,9 +88,19 @@ module rstore_sram_bank (
   a_clocked: assert property (@(edge clk) disable iff (!rst_n || test_mode)
     !clk |=> (macro_clock == $past(macro_ce)));
 
+  // Start the state checks at the first reset
+  // The core reset reaches a slice through plain retiming flops two clock edges after power-up, and the unit's
+  // state is arbitrary until then.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the test select changes only while the unit leaves the macro idle
   // The select is held constant in every timed mode, so its own path to the gate is not timed.
-  a_select_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_select_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bist_sel_q != $past(bist_sel_q)) |-> !ce);
 
 endmodule

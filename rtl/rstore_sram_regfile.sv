@@ -117,14 +117,24 @@ module rstore_sram_regfile (
   a_write_gated: assert property (@(edge clk) disable iff (!rst_n || test_mode)
     (!clk && !write_gate_enable) |=> !write_clock);
 
+  // Start the state checks at the first reset
+  // The core reset reaches a slice through plain retiming flops two clock edges after power-up, and the unit's
+  // state is arbitrary until then.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the two ports never meet on one word
   // The ports have clock gates of their own, so the order of their edges is not fixed.
-  a_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ports_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(macro_ren && macro_wen && (macro_raddr == macro_waddr)));
 
   // Check that the test select changes only while the unit leaves the macro idle
   // The select is held constant in every timed mode, so its own path to the gates is not timed.
-  a_select_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_select_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bist_sel_q != $past(bist_sel_q)) |-> (!read_clock_enable && !write_clock_enable && !ren && !wen));
 
 endmodule

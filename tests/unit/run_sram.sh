@@ -88,10 +88,36 @@ verilator --binary --timing -Wall -Wno-SPECIFYIGN -Wno-SYNCASYNCNET --timescale 
 echo "verilator run"
 "$out/obj/Vsram_tb" | tee "$out/verilator.log"
 
+# Show that the select check stops a test start under a port access
+echo "verilator run with a test start under a read"
+if "$out/obj/Vsram_tb" +select_violation > "$out/verilator_violation.log" 2>&1; then
+  echo "FAIL: the run with a test start under a read ended without an error"
+  exit 1
+fi
+if ! grep -q "Assertion failed in sram_tb.u_regfile.a_select_idle" "$out/verilator_violation.log"; then
+  tail -n 5 "$out/verilator_violation.log"
+  echo "FAIL: the run with a test start under a read stopped, but not on a_select_idle"
+  exit 1
+fi
+echo "a_select_idle stopped the run with a test start under a read"
+
 # Simulate with Icarus
+# Icarus cannot parse the wrappers' clock assertions (both-edge clocking and |=>), so it reads a copy of the RTL with
+# every labelled "assert property" statement left out. Verilator has checked them above.
 echo "icarus build"
+mkdir -p "$out/rtl"
+icarus_rtl=()
+for file in "${rtl[@]}"; do
+  python3 -c '
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^[ \t]*\w+:[ \t]*assert property\b.*?;[ \t]*$", "", text, flags=re.S | re.M)
+open(sys.argv[2], "w").write(text)
+' "$file" "$out/$file"
+  icarus_rtl+=("$out/$file")
+done
 iverilog -g2012 -o "$out/sram_tb.vvp" -s sram_tb \
-  tests/unit/sram_tb.sv "${rtl[@]}" "${models[@]}" "$kit_cells"
+  tests/unit/sram_tb.sv "${icarus_rtl[@]}" "${models[@]}" "$kit_cells"
 echo "icarus run"
 vvp -n "$out/sram_tb.vvp" | tee "$out/icarus.log"
 

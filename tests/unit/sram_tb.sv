@@ -5,7 +5,7 @@
 module sram_tb;
 
   logic clk;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int errors = 0;
 
   // Register file wrapper
@@ -52,6 +52,9 @@ module sram_tb;
   rstore_sram_regfile u_regfile (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
+    .read_clock_enable(rf_ren),
+    .write_clock_enable(rf_wen),
     .ren(rf_ren),
     .raddr(rf_raddr),
     .rdata(rf_rdata),
@@ -67,6 +70,7 @@ module sram_tb;
   rstore_sram_bank u_bank (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .ce(bank_ce),
     .we(bank_we),
     .addr(bank_addr),
@@ -163,15 +167,17 @@ module sram_tb;
     repeat (3) cycle();
     check("regfile hold", rf_rdata === rf_pattern(0));
 
-    $display("regfile: read during write of the same word gives the old word");
+    // The two ports never meet on one word (a_ports_apart), so a read and a write in one cycle take two words.
+    $display("regfile: read and write of two words in one cycle");
     rf_ren = 1'b1;
     rf_raddr = 6'd12;
     rf_wen = 1'b1;
-    rf_waddr = 6'd12;
+    rf_waddr = 6'd13;
     rf_wdata = 64'h0123_4567_89AB_CDEF;
     cycle();
-    check("regfile old data", rf_rdata === rf_pattern(12));
+    check("regfile read beside a write", rf_rdata === rf_pattern(12));
     rf_wen = 1'b0;
+    rf_raddr = 6'd13;
     cycle();
     check("regfile new data", rf_rdata === 64'h0123_4567_89AB_CDEF);
     rf_idle();
@@ -219,6 +225,8 @@ module sram_tb;
     logic busy_seen;
     logic done_seen;
     logic fail_seen;
+    logic busy;
+    logic was_busy;
     cycles = 0;
     busy_seen = 1'b1;
     done_seen = 1'b0;
@@ -231,11 +239,23 @@ module sram_tb;
     cycle();
     rf_bist_start = 1'b0;
     bank_bist_start = 1'b0;
+    was_busy = 1'b0;
     while (!done_seen && cycles < 4000) begin
+      // Keep the ports idle while the unit's select changes, as the slice does
+      busy = name == "regfile" ? rf_bist_busy : bank_bist_busy;
+      if (!(busy && was_busy)) begin
+        rf_idle();
+        bank_idle();
+        was_busy = busy;
+        cycle();
+        cycles++;
+        done_seen = name == "regfile" ? rf_bist_done : bank_bist_done;
+        continue;
+      end
       rf_ren = 1'($urandom);
       rf_raddr = 6'($urandom);
       rf_wen = 1'($urandom);
-      rf_waddr = 6'($urandom);
+      rf_waddr = rf_raddr ^ 6'(1 + $urandom % 63);
       rf_wdata = {$urandom, $urandom};
       bank_ce = 1'($urandom);
       bank_we = 1'($urandom);
@@ -335,6 +355,20 @@ module sram_tb;
   endtask
 
   initial begin
+    // Start both tests with the ports busy before the first reset
+    // A unit's state is arbitrary until its first reset, so its select may change under a port access then.
+    $display("power-up: test starts and port accesses before the first reset");
+    rf_bist_start = 1'b1;
+    bank_bist_start = 1'b1;
+    rf_ren = 1'b1;
+    bank_ce = 1'b1;
+    repeat (3) cycle();
+    rf_bist_start = 1'b0;
+    bank_bist_start = 1'b0;
+    rf_idle();
+    bank_idle();
+    rst_n = 1'b0;
+
     $display("reset");
     repeat (3) cycle();
     check("regfile BIST idle in reset", rf_bist_busy === 1'b0 && rf_bist_fail === 1'b0);
@@ -347,6 +381,19 @@ module sram_tb;
 
     run_bist("regfile", 1'b0);
     run_bist("bank", 1'b0);
+
+    // Start the register file's test under a read, which a_select_idle must stop
+    if ($test$plusargs("select_violation")) begin
+      $display("regfile: test start under a read, expecting a_select_idle to fail");
+      rf_bist_start = 1'b1;
+      rf_ren = 1'b1;
+      cycle();
+      rf_bist_start = 1'b0;
+      repeat (2) cycle();
+      rf_idle();
+      $display("BENCH FAIL: a_select_idle did not stop the run");
+      $finish;
+    end
 
     $display("inject a stuck-at-0 cell in the register file and a stuck-at-1 cell in the bank");
     rf_stuck_low = 1'b1;
