@@ -20,14 +20,22 @@ cp "$TECH_LEF" "$out/klayout/tech.lef"
   --map-files $(ls "$FLOW_HOME/platforms/$PLATFORM"/*map 2>/dev/null || true)
 
 # Merge the cells into the block
-# The SRAM views of the kit have no layout, so they stay empty cells with their LEF outline.
+# The SRAM views of the kit have no layout, so they stay empty cells with their LEF outline. Each hardened block
+# stays empty here as well and is merged afterwards by gds_merge.py, because KLayout adds up the shapes of cells
+# that two read files both define.
+blocks=""
+for file in $extra; do
+  blocks="$blocks|$("$PYTHON_EXE" -c 'import sys, klayout.db as db; l = db.Layout(); l.read(sys.argv[1]); print(l.top_cell().name)' "$file")"
+done
+export GDS_ALLOW_EMPTY="fake.*$blocks"
+merged=$out/final.gds
+[ -z "$extra" ] || merged=$out/final_cells.gds
 echo "gds: merging $out/final.def"
-export GDS_ALLOW_EMPTY='fake.*'
 klayout -zz -rd design_name="$design" \
   -rd in_def="$out/final.def" \
-  -rd in_files="$GDS_FILES $extra" \
+  -rd in_files="$GDS_FILES" \
   -rd seal_file="" \
-  -rd out_file="$out/final.gds" \
+  -rd out_file="$merged" \
   -rd tech_file="$out/klayout/klayout.lyt" \
   -rd layer_map="${GDS_LAYER_MAP:-}" \
   -r "$FLOW_HOME/util/def2stream.py" > "$out/logs/6_gds.log" 2>&1 || { tail -20 "$out/logs/6_gds.log"; echo "gds: FAIL"; exit 1; }
@@ -35,5 +43,13 @@ if grep -q "ERROR\|Error" "$out/logs/6_gds.log"; then
   grep "ERROR\|Error" "$out/logs/6_gds.log" | head
   echo "gds: FAIL"
   exit 1
+fi
+
+# Place the hardened blocks' layout into their cells
+if [ -n "$extra" ]; then
+  "$PYTHON_EXE" "$(dirname "$0")/gds_merge.py" "$merged" "$out/final.gds" $extra >> "$out/logs/6_gds.log" 2>&1 || {
+    tail -20 "$out/logs/6_gds.log"; echo "gds: FAIL"; exit 1; }
+  grep "^gds_merge:" "$out/logs/6_gds.log"
+  rm "$merged"
 fi
 echo "gds: wrote $out/final.gds"
