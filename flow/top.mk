@@ -36,7 +36,11 @@ $(TOP_OUT)/synth.v: $(FLOW_RTL) flow/synth.tcl $(TOP_CONFIG) flow/sdc/rstore.sdc
 # Top floorplan, scan flops and grid
 floorplan-top: $(TOP_OUT)/2_floorplan.odb
 
-$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_FILES) $(SLICE_OUT)/rstore_slice.lef
+# Stamp the netlist, as for the slice
+$(TOP_OUT)/stamps/netlist.sha: $(TOP_OUT)/synth.v
+	$(call flow_stamp,$<)
+
+$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/stamps/netlist.sha $(TOP_FILES) $(SLICE_OUT)/rstore_slice.lef
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=floorplan LOG_NAME=2_1_floorplan
 
 $(TOP_OUT)/2_2_scan.odb: $(TOP_OUT)/2_1_floorplan.odb
