@@ -164,3 +164,17 @@ module DLLx1_ASAP7_75t_R (Q, D, CLK);
 
   always_latch if (!CLK) Q = D;
 endmodule
+
+module DLLx2_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always_latch if (!CLK) Q = D;
+endmodule
+
+module DLLx3_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always_latch if (!CLK) Q = D;
+endmodule
