@@ -314,15 +314,35 @@ on extracted wires; earlier stages use estimated wires.
      - routed, see the next row
      - 
      - ``top-rebuild.rst``
-   * - detailed route of the global route of ``ca4d2c2``, stopped in pass 15 at the end of the working session
+   * - detailed route of the global route of ``ca4d2c2``, 6 hours 14 minutes on 8 threads
      - top
      - detailed route
      - 
      - 
      - 
      - 4 gcells, one track each, in the stage's report
-     - 33,076, 9,995, 8,544 after passes 0 to 2; 347 after pass 13, 136 after pass 14
+     - 33,076, 9,995, 8,544 after passes 0 to 2; 136 after pass 14; 3 from pass 33 to pass 64
      - 
+     - ``top-rebuild.rst``
+   * - ECO in mbist on the routed top, three attempts at the route of its touched nets
+     - top
+     - ECO, stopped
+     - -26.6 ps (mbist, stage's own extraction, after 458 swaps)
+     - 
+     - +2.1 ps after 62 hold buffers
+     - 
+     - DRT-1231 twice; then 1,313 after the first pass of the incremental route, stopped
+     - 
+     - ``top-rebuild.rst``
+   * - sign-off run of the routed top without its ECO (layout of ``ca4d2c2``, run at ``71fa718``)
+     - top
+     - GDS, whole sign-off run
+     - -122.1 / -122.1 ps
+     - -13.57 ns (func)
+     - -44.6 ps (FF, func); -12.6 ps (FF, shift)
+     - 
+     - 3 routing markers; 8 ``M6.AUX.3`` from the GDS stage's merge
+     - 5,914 um\ :sup:`2` top cells (sign-off's figure)
      - ``top-rebuild.rst``
    * - slice with busy on the north edge, output buffers at far pins, ECO hold margin 8 ps (not in the flow)
      - slice

@@ -408,16 +408,24 @@ After pass 13 the 347 markers were mostly end-of-line keep-outs and shorts on M2
     Short               16      1     24      1     16      0     11      0     14      0      2
     eolKeepOut          21      0     29      0     71      0     21      0     15      0      6
 
-Pass 14 brought them to 136, and the run was still in pass 15 (123 markers at 40%) when the working session
-ended, so it gave no routed database. The first passes left
-more markers than the route of ``6d37887`` (33,076 and 9,995 against 25,885 and 5,937), on the horizontal layers M2
-and M4 that the bands' buses and the cell pins share, and passes 9 to 13 removed only a few markers each while
-taking longer. The route took over five hours without finishing, which leaves no time in a working session for the
-ECO and sign-off behind it; the band's use of M2 and
-M4 around the root is what the next run has to relieve before detailed routing (for example a larger adjustment on
-M2 and M4 in the bands, or the band buses moved up to M6), and it has not been tried.
+Pass 14 brought them to 136. The run then went on to its end: 89 markers after pass 15, 49 after pass 17, 4 after
+pass 25 and 3 from pass 33 to the last, pass 64. It wrote ``5_2_route.odb`` after 6 hours 14 minutes (24.5 hours of
+processor time on 8 threads). The three markers that stayed are at the slices' edges next to the centre column::
 
-No ECO, sign-off run or figure of the routed top came from this run.
+    violation type: Metal Spacing   net:net11880 inst:u_slice1                      M4 (392.904, 134.880)
+    violation type: Metal Spacing   inst:u_slice2 net:u_fifo.g_macro[7].u_ram.rdata[14]  M2 (456.611, 127.701)
+    violation type: Short           net:g_band[0].u_north.out_data[10] inst:u_slice1     M6 (392.885, 133.760)
+
+The first passes left more markers than the route of ``6d37887`` (33,076 and 9,995 against 25,885 and 5,937), on
+the horizontal layers M2 and M4 that the bands' buses and the cell pins share. From pass 4 on, the processor time of a
+pass was little more than its elapsed time (pass 14: 24.9 minutes of processor time in 19.4 minutes), so each of
+these passes waited on one or two slow workers rather than on the number of markers. The route of the second pass
+(``top-clock-grid.rst``) took 55 minutes on 14 threads; since then the top has gained 725 split clock gates and 2,587
+balance buffers on clock nets with double spacing on M5 and M6, about 5,000 hold buffers in the bands and the
+centre column, and the resistance-aware layer assignment. Which of them makes the slow workers has not been
+measured. At six hours, the route leaves no room in a working session for the stages behind it, so it is the top's
+first problem to solve before its next rebuild.
+
 
 Slice layout with busy on the north edge
 ----------------------------------------
@@ -433,3 +441,152 @@ hold in ``func``, and its detailed route ended with no violations. The ECO stage
 after it had placed 24 hold buffers and swapped 7 cells (setup 2.62 ps, hold 8.12 ps). The legalization of the new
 buffers left a flop's scan-enable pin without an access point. The changes are not in the flow, and this layout is
 not the signed-off one.
+
+The ECO stage on this layout stopped on the same error (see the ECO section below), whose cause was then found on
+this slice: the detailed router's incremental pass opens its first workers every 7 global cells from the grid origin,
+and a wire that the first route left ending on such a worker edge inside a cell pin (here 5 nm of the SE pin across
+the edge) makes the worker on the other side take the pin without any of its access points. The ECO stage now
+routes every such net again. On this slice the ``mbist`` ECO then found 4 such nets, routed its 52 nets to no
+violations, and the ``shift`` and ``func`` ECOs followed (75 and 1 hold buffers). Its sign-off run had not been made
+when this record was written.
+
+ECO on the routed top
+---------------------
+
+The routed top (``5_2_route.odb`` above) went into the ECO stage in ``mbist``. On the stage's own extraction it read
+setup -110.2 ps and hold -16.65 ps; 458 threshold swaps brought setup to -26.63 ps (the enable of a root gate,
+``_38808__part38/ENA``, which swaps and repair cannot mend), and 62 hold buffers brought hold to +2.12 ps. The
+detailed route of the touched nets was tried three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed again
+     - Result
+   * - touched nets only (flow of commit ``71fa718``)
+     - 216
+     - ``[ERROR DRT-1231] Pin u_assembler.line_q\[1988\]$_DFF_P_/SE does not have access point`` near the end of the
+       first pass (775 markers at 90%)
+   * - also every signal net on the cells within 1 um and a row of a new cell
+     - 1,490
+     - the same error on the same pin, 6,467 markers at 90% of the first pass; stopped
+   * - also every net that ends on a worker edge inside a cell pin (13, that pin among them), and the nets of the
+       routed database's three markers (flow of commit ``0fb70e0``)
+     - 232
+     - first pass complete in 25 minutes, 1,313 markers (M2 to M4 shorts and end-of-line keep-outs around the new
+       cells); stopped in the second pass for lack of time
+
+The second attempt did not address the cause and was dropped from the stage. The third passes the pin, but the first
+pass of an incremental route on the top takes as long as the first pass of the whole route, and the 1,313 markers
+that it leaves need the slow later passes of the top's router, so the ECO on the routed top has not been completed.
+
+Sign-off run of the routed top without its ECO
+----------------------------------------------
+
+To measure every class on the current top in this session, the final stage, the GDS and the whole sign-off run were
+made from ``5_2_route.odb`` taken as the ECO's result (a copy named ``5_eco.odb``), at commit ``71fa718``. This is
+not the flow's sequence, and its timing figures are those of the routed layout before any ECO::
+
+    SIGNOFF FAIL rstore (not signed off): 20 passed; failed: gatesim, routing, drc, lvs, record;
+    open: ir, slack, clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass (commit ``bf470e4``)
+     - This run
+   * - setup at SS, func and mbist
+     - -421.7 ps (883 endpoints)
+     - -122.1 ps (597 endpoints, -13.57 ns), ``u_fifo.g_macro[8]`` read data into ``centre_data``
+   * - hold at FF, func and mbist
+     - -67.9 ps (980 endpoints)
+     - -44.6 ps (250 endpoints), ``req_wdata[0]`` into ``u_regs.start_bit``
+   * - hold at FF, shift
+     - -111.9 ps (1,223 endpoints)
+     - -12.6 ps (85 endpoints), ``core_rst_n`` into ``req_toggle``
+   * - port register skew, SS
+     - 63.4 ps
+     - 47.7 ps (88 of 1,082 over 41.7 ps)
+   * - clock slew at TT
+     - 101.0 ps
+     - 79.3 ps (67 of 8,328 pins over 60 ps)
+   * - pins over the slew limit at SS
+     - 294 (worst 78.75 ns, one tie cell)
+     - 530 (worst 4.32 ns, ``test_mode_tree2_3/A``)
+   * - static IR drop, VDD / VSS
+     - 3.10% / 3.06%
+     - 1.56% / 1.85% (10.9 mV at ``u_slice2``, 13.0 mV at a FIFO SRAM's write gate)
+   * - sign-off workload power
+     - 485.3 mW
+     - 363.2 mW
+   * - routing markers
+     - 0
+     - 3 (the route's own three)
+   * - DRC
+     - clean
+     - 8 markers of ``M6.AUX.3`` (M6 may not bend) at y = 108.37 um, x = 696.7 to 788.5 um, in slice 3
+
+The tie cell is gone from the slew list (one tie cell a pin). The worst slews are now the upper levels of the
+``test_mode`` and ``scan_en`` trees: the root buffer at the west edge drives level-2 buffers across the whole block on
+nets that the router left on M2 and M3, and every mode holds both nets constant, so no repair stage sees them.
+
+Three failures came from the flow's GDS stage and the RTL's assertions rather than the layout:
+
+- ``lvs`` and ``drc``: ``rstore_slice is not drawn as in its library``. The GDS stage read the kit's cell GDS and the
+  slice's GDS into one layout, and KLayout adds the shapes of a cell that both files define, so every standard cell
+  in the block's GDS was drawn twice (for example 160 shapes in ``AND2x2_ASAP7_75t_L`` against 80), and the via cell
+  ``VIA_VIA56_3_2_66_58``, which the slice and the top draw differently, got both drawings. The GDS stage now leaves
+  the slice cell empty in the stream and fills it from the slice's GDS in ``flow/scripts/gds_merge.py``, which reuses
+  the level's cells where both are drawn alike, copies a differently drawn one under a suffixed name, and fails on a
+  cell name that it cannot place. The merged slice cell then has the same cells, shape counts and instances as the
+  slice's own GDS. Sign-off's ``lvs`` on the new GDS passed (7 of 7, ``--only lvs``). The three ``M6.AUX.3``
+  markers that the report names lie on that via cell in slice 3, whose two drawings together bent the M6 shape.
+- ``gatesim``: every gate-level run of the top stopped at 1 ns on an SRAM wrapper assertion (``a_select_idle``,
+  then, once that was corrected, ``a_clocked``) inside slice 0. The core reset reaches a slice through two plain
+  retiming flops, so for the first two edges after power-up the slice runs from its arbitrary power-up state, and
+  the wrappers' checks were only disabled by the reset itself. They now start at the first reset. The wrapper unit
+  bench (``tests/unit/run_sram.sh``, not run since the SRAM clock gates, whose ports it lacked) was brought up to
+  the gated wrappers, starts both tests under port accesses before the first reset (which the old assertions stop at
+  2 ns), and has a run in which ``a_select_idle`` must stop a test start under a read.
+
+``levels`` failed because the slice's sign-off report predates that assertion change, and ``record`` because the
+figures moved from those recorded in ``runs/signoff.csv``.
+
+Own scripts on the routed top without its ECO
+---------------------------------------------
+
+``scripts/flat_timing.sh --threads 4`` on the sign-off run's netlists and extracted parasitics (207,225 leaf
+instances, every driver annotated apart from the tree builder's 363 unloaded dummy loads) failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Worst hold
+     - Worst paths across a slice edge
+   * - func and mbist, slow
+     - -122.1 ps (top to top)
+     - -33.0 ps (top to top)
+     - setup -90.5 ps from ``core_rst_n`` into slice 3's ``rst_n_q``, -44.2 ps into slice 2's
+   * - func and mbist, fast
+     - 
+     - -44.6 ps (top to top)
+     - hold -24.4 ps into slice 0, -6.6 ps into slice 3
+   * - shift, fast
+     - 
+     - -24.4 ps (into slice 0)
+     - hold -12.6 ps from top to top
+
+Inside each slice the worst hold is +4.2 ps at the fast corner and +28.4 ps at the slow one. The core reset into the
+far slices and the hold into slice 0 are boundary paths that the top's own sign-off times against the slice's
+timing views, which do not show them, so the flat run is the one that finds them.
+
+``scripts/scan_shift_sim.sh --top`` on the final netlists shifted a pattern through all 40 chains (747 to 936 flops
+each) and passed, once ``tests/scan/scan_cells.v`` had models of the two- and three-drive lockup latches that
+repair had put in. ``scripts/layout_figures.sh --level rstore`` passed: 41,804 standard cells at the top (10.4%
+SLVT), 207,180 in the block with its four slices (9.7% SLVT), channels of 10.37 um between slices 0 and 1 and
+between slices 2 and 3, and register insertion delays of 272.1 to 519.7 ps at the slow corner. The power figures
+and the IR maps were not made again on this layout.

@@ -8,15 +8,17 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 
 ![The routed block: four slices in a row, the centre column with the FIFO SRAMs, the north band above and the south band below](runs/rstore_route.png)
 
-**Status: the slice is signed off; the block is not.** The slice's whole sign-off run ends SIGNOFF PASS (28 checks
-passed) on its layout built from an empty build folder with the flow of commit `f4af574`, recorded at commit
-`5ddffda`, and the project's own scripts pass on it. This pass keeps the slice's tree builder from building trees
-below its clock gates, which brought its latest register from 311.2 to 250.4 ps, and restitches the scan chains by
-clock branch with lockup latches, which removed the last hold miss. The top is being rebuilt on the new slice.
-Its clock is now built as one tree per region (north band, south band, centre column), so that no branch crosses a
-slice, and on its global route the registers come within 19 ps of the tree's estimate (270 ps before) with the port
-registers spread over 37.4 ps. With the flow of commit `ca4d2c2`, its global route reads setup -44.1 ps and hold -38.2 ps in `func`, and its detailed route went from 33,076 violations after the first pass to 136 after the fifteenth without finishing, so the top has no routed database on the current slice (`runs/top-rebuild.rst`); its figures below are still those of its second pass (layout and run at commit `bf470e4`, on the previous slice), which ended SIGNOFF OPEN. Every miss stands in `signoff/pending` with its figure
-and cause. The routed slice is in `runs/rstore_slice_route.png`.
+**Status: the block is not signed off.** The slice's whole sign-off run ended SIGNOFF PASS (28 checks passed) on
+its layout built from an empty build folder with the flow of commit `f4af574`, recorded at commit `5ddffda`, and the
+project's own scripts passed on it. Since then only the SRAM wrappers' assertions have changed in the RTL (they now
+start at the first reset, because the core reset reaches a slice two clock edges after power-up), so the slice has
+to be signed off again on that RTL. The top is routed on that slice (flow of commit `ca4d2c2`): its detailed route
+took 6 hours 14 minutes and left 3 markers at the slices' edges, and its ECO's incremental route did not finish. The
+whole sign-off run of the routed top without its ECO (final stage and run at commit `71fa718`) ended SIGNOFF FAIL
+with setup -122.1 ps, hold -44.6 ps, static IR drop 1.56% / 1.85% against 1.5%, and 530 pins over the slew limit on
+the test control trees; its gate-level, LVS and DRC failures came from the power-up assertions and from the GDS
+stage, both now fixed in the flow, and LVS passes on the new GDS (`runs/top-rebuild.rst`). Every miss stands in
+`signoff/pending` with its figure and cause. The routed slice is in `runs/rstore_slice_route.png`.
 
 ## Targets and results
 
@@ -24,27 +26,27 @@ and cause. The routed slice is in `runs/rstore_slice_route.png`.
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Setup at the slow corner, routed, func / mbist | no violation | slice +2.2 / +2.2 ps; top -421.7 ps (second pass) | whole sign-off runs, `runs/slice-signoff-pass.rst`, `runs/top-clock-grid.rst` |
-| Hold at every corner, routed, every mode | no violation | slice +4.3 ps at FF, +14.2 ps at TT, +28.4 ps at SS in every mode; top -111.9 ps (second pass) | same |
+| Setup at the slow corner, routed, func / mbist | no violation | slice +2.2 / +2.2 ps; top -122.1 / -122.1 ps (routed, without its ECO) | whole sign-off runs, `runs/slice-signoff-pass.rst`, `runs/top-rebuild.rst` |
+| Hold at every corner, routed, every mode | no violation | slice +4.3 ps at FF, +14.2 ps at TT, +28.4 ps at SS in every mode; top -44.6 ps at FF in func and mbist, -12.6 ps at FF in shift (without its ECO) | same |
 | Slice port register skew | at most 41.7 ps | 29.6 ps | slice sign-off run |
-| Clock slew at the typical corner | at most 60 ps | slice 50.0 ps; top 101 ps (second pass) | sign-off runs |
+| Clock slew at the typical corner | at most 60 ps | slice 50.0 ps; top 79.3 ps | sign-off runs |
 | Slice insertion delay, slow corner | at most 300 ps | 250.4 ps (181.4 to 250.4, mean 216.3 ps) | `scripts/layout_figures.sh` on the routed slice |
-| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 41,344 cells, top 44,510 (second pass), about 209,900 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` |
+| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 41,344 cells, top 41,804, 207,180 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` |
 | Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
-| Channels between slices | at most 12 um | 10.04 um (both, second pass) | `scripts/layout_figures.sh` on the routed top |
-| SLVT share of instances | at most 32% | slice 9.5%, top 11.5% of its own cells (second pass) | `scripts/layout_figures.sh` |
-| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.85% (5.93 mV, 63.7 mW); top 3.10% (second pass, at 485 mW with the ungated slices) | sign-off runs; map in `runs/rstore_ir_map.png` |
+| Channels between slices | at most 12 um | 10.37 um (both) | `scripts/layout_figures.sh` on the routed top |
+| SLVT share of instances | at most 32% | slice 9.5%, top 10.4% of its own cells, block 9.7% | `scripts/layout_figures.sh` |
+| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.85% (5.93 mV, 63.7 mW); top 1.56% on VDD and 1.85% on VSS (at 363.2 mW) | sign-off runs; the map in `runs/rstore_ir_map.png` is the second pass's |
 | Idle standard-cell power | 15% of full load | 6.8% (7.05 of 104.0 mW), second pass | `scripts/power_figures.sh` |
 | Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), second pass | `scripts/power_figures.sh` |
 | Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), second pass | `scripts/power_figures.sh` |
 | Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates) | slice sign-off run; `runs/power-figures.rst` |
-| DRC, LVS, antennas | clean | both levels clean, no antenna rules in the kit | sign-off runs |
+| DRC, LVS, antennas | clean | slice clean; top: 3 routing markers left by the detailed route, LVS clean on the new GDS stage, DRC rerun on it pending; no antenna rules in the kit | sign-off runs |
 | Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.0 / 98.63% | slice sign-off run; top `signoff run --only coverage,mutants` after the RTL change |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
-| Scan shift through every chain | every chain | 8 slice chains pass on the routed netlist, in their restitched order; 40 top chains on the second pass | `scripts/scan_shift_sim.sh` |
+| Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the routed netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
 | Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | slice: abstract and models read back; every input arc within 2.7 ps, 158 of 163 outputs within 5 ps, five outputs on long internal wires 5.0 to 12.4 ps early | `scripts/view_check.sh`, `runs/views-check.rst` |
-| Flat timing across the hierarchy | no violation | not rerun on the new slice; second pass: setup -421.7 ps, hold -111.9 ps | `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy | no violation | routed top without its ECO: setup -122.1 ps (the core reset into slice 3 -90.5 ps), hold -44.6 ps at FF in func, -24.4 ps at FF in shift (into slice 0) | `scripts/flat_timing.sh` |
 
 The power figures of the whole block and the top's IR map (`runs/rstore_ir_map.png`) are from the top's second pass,
 before the SRAM clock gates; `runs/power-figures.rst` sets the sign-off power against the project's own peak part by
@@ -56,15 +58,17 @@ Closed: the specification, the interface and the review table; two Murphi models
 RTL with its SRAM clock gates, reviewed before it was written (findings SG1 to SG5 in the review table); both
 testbenches, coverage and mutants; constraints for `func`, `shift` and `mbist` at both levels; the physical flow from
 synthesis to GDS at both levels, with a restitch stage for the scan chains and an ECO stage that repairs the routed
-database; the hand-off views (`make handoff`); and the slice, which has SIGNOFF PASS.
+database; and the hand-off views (`make handoff`).
 
-Open, each in `signoff/pending`: the whole top, which is being rebuilt on the new slice. Its clock trees by region
-and its root cones now agree with the global route, and what stands between it and a routed database is the crowding of M2 to M4 in the bands, where the detailed
-route converges too slowly, and 44 ps of setup (`runs/top-rebuild.rst`). The flow's own analysis of its new
-grid reads 1.81% (VDD) and 2.05% (VSS) against the top's 1.5% share. The slice's timing views now leave out the input
-driving cells and give the earliest clock-to-output at the fast corner; five outputs on long wires remain over the
-project's 5 ps tolerance. The block has no SIGNOFF PASS at the top, and `make signoff` has not yet been run in one
-piece from a clean checkout.
+Open, each in `signoff/pending`: the slice's sign-off on the RTL with the corrected wrapper assertions, and the whole
+top. The top's detailed route takes over six hours on 8 threads, most of it in passes that wait on one or two slow
+workers, which leaves no room in a working session for its ECO and sign-off, and the ECO's incremental route leaves
+1,313 markers after its first pass; both are the next work. On the routed top without its ECO, setup misses by
+122.1 ps (FIFO read data into the centre registers), hold by 44.6 ps, port register skew is 47.7 ps against 41.7 ps,
+the upper levels of the test control trees break the slew limit, and the static drop is 1.56% / 1.85% against the
+top's 1.5% share; a stronger grid (`runs/top-grid-ir.rst`) is not yet in the flow. The slice's timing views differ
+from its routed netlist by more than the project's 5 ps at five outputs on long wires. `make signoff` has not yet
+been run in one piece from a clean checkout.
 
 ## Using the repository
 
