@@ -337,9 +337,10 @@ Open items
 ----------
 
 The block is not signed off. The slice has passed its whole sign-off run on the layout from the flow of commit
-``f4af574`` (SIGNOFF PASS), but the top has not, and the complete sign-off has not yet been run in one piece from a
-clean checkout. The top's items come from its second pass at commit ``bf470e4``, which was built on the previous
-slice. Its rebuild on the current slice has reached the clock tree.
+``f4af574`` (SIGNOFF PASS, run again at commit ``1f66e3f`` after the SRAM wrappers' assertions changed). The top is routed on
+that slice, but its ECO did not finish, so its figures below come from the sign-off run and the flat timing of the
+routed top without its ECO (``runs/top-rebuild.rst``). The complete sign-off has not yet been run in one piece from
+a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -348,29 +349,19 @@ slice. Its rebuild on the current slice has reached the clock tree.
      - State
    * - slice hold margin
      - The slice's hold slack is 4.3 ps at the fast corner, under the 6 ps that the specification keeps inside the
-       slice for flat timing, so flat timing at the top may show hold misses inside the slices.
+       slice for flat timing. Flat timing of the routed block reads +4.2 ps inside each slice.
    * - top timing
-     - Setup misses by 421.7 ps at the slow corner in ``func`` and ``mbist`` (883 endpoints, 35.3 ns in all). The
-       worst path runs from the reset term to the enable of slice 0's root gate, whose enable logic stayed 290 um
-       from the root, and others run into slice 3's inputs, whose routed trunk came 150 ps early. Hold misses by
-       25.3 ps at the slow corner and 67.9 ps at the fast corner in ``func`` (980 endpoints) and by 111.9 ps at the
-       fast corner in ``shift`` (1,223 endpoints), where hold repair stopped at its cap of 10% of the cells. Output
-       hold on ``s_axi_rdata`` misses by 53.9 ps in ``shift`` at the fast corner (39 ports).
+     - Setup misses by 122.1 ps at the slow corner in ``func`` and ``mbist`` (597 endpoints), from the FIFO SRAMs'
+       read data into the centre registers, and by 90.5 ps on the core reset into slice 3 in flat timing. Hold misses
+       by 44.6 ps at the fast corner in ``func`` and ``mbist`` and by 24.4 ps in ``shift`` (into slice 0).
    * - top clocks
-     - The port register skew is 63.4 ps against 41.7 ps at the slow corner (199 of 1,082 port registers), and the
-       clock slew 101.0 ps against 60 ps at the typical corner at 18 pins.
+     - The port register skew is 47.7 ps against 41.7 ps at the slow corner (88 of 1,082 port registers), and the
+       clock slew 79.3 ps against 60 ps at the typical corner at 67 pins.
    * - top electrical rules
-     - 294 pins are over the slew limit at the slow corner in every mode. The worst (78.75 ns) are on one tie cell
-       that drives 583 pins, among them the core reset synchroniser's D and SETN inputs. The flow has since been
-       changed to one tie cell per pin.
+     - 530 pins are over the slew limit at the slow corner in every mode, worst 4.32 ns, on the upper levels of the
+       ``test_mode`` and ``scan_en`` buffer trees, which span the block from one root buffer.
    * - top IR drop
-     - 3.10% on VDD and 3.06% on VSS against 1.5%, worst at the slices' supply terminals, where the solver puts each
-       slice's 93.55 mW in at its centre.
-   * - top on the current slice
-     - The top's rebuild on the current slice has reached its global route, with setup -44.1 ps and hold -38.2 ps
-       in ``func``. Its detailed route did not finish (136 violations after 15 passes, on M2 to M4 in the bands),
-       so every top figure here is from the second pass.
-   * - flat timing across the hierarchy
-     - Not rerun on the current slice. In the second pass it missed setup by 421.7 ps and hold by 33.5 ps at the slow
-       corner in ``func``, setup by 97.5 ps and hold by 73.2 ps at the fast corner, and hold by 111.9 ps in ``shift``
-       at the fast corner.
+     - 1.56% on VDD and 1.85% on VSS against 1.5%, at 363.2 mW of sign-off workload power.
+   * - top routing
+     - Three routing markers remain at the slices' edges next to the centre column, and the detailed route of the
+       top takes over six hours on 8 threads.

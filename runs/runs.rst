@@ -344,6 +344,16 @@ on extracted wires; earlier stages use estimated wires.
      - 3 routing markers; 8 ``M6.AUX.3`` from the GDS stage's merge
      - 5,914 um\ :sup:`2` top cells (sign-off's figure)
      - ``top-rebuild.rst``
+   * - slice sign-off again after the wrappers' assertion change (layout of ``f4af574``, run at ``1f66e3f``)
+     - slice
+     - whole sign-off run, SIGNOFF PASS
+     - +2.2 / +2.2 ps
+     - 0
+     - +4.3 ps
+     - 
+     - 0
+     - 5,777 um\ :sup:`2` cells
+     - ``top-rebuild.rst``
    * - slice with busy on the north edge, output buffers at far pins, ECO hold margin 8 ps (not in the flow)
      - slice
      - ECO in mbist, stopped

@@ -590,3 +590,12 @@ repair had put in. ``scripts/layout_figures.sh --level rstore`` passed: 41,804 s
 SLVT), 207,180 in the block with its four slices (9.7% SLVT), channels of 10.37 um between slices 0 and 1 and
 between slices 2 and 3, and register insertion delays of 272.1 to 519.7 ps at the slow corner. The power figures
 and the IR maps were not made again on this layout.
+
+The slice's whole sign-off run was made again at commit ``1f66e3f``, after the wrappers' assertion change, on the
+same layout (``signoff run signoff/rstore_slice.toml -j 6``, 18 minutes)::
+
+    SIGNOFF PASS rstore_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +2.2 ps, hold +4.3 ps and 63.73 mW, as before. The synthesis of the changed RTL gives another netlist
+(ABC maps the same function differently once the assertions' helper flop is read in), so the slice's next rebuild
+will differ from this layout; equivalence of the RTL and this layout's netlist passed in this run.

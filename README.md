@@ -8,11 +8,11 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 
 ![The routed block: four slices in a row, the centre column with the FIFO SRAMs, the north band above and the south band below](runs/rstore_route.png)
 
-**Status: the block is not signed off.** The slice's whole sign-off run ended SIGNOFF PASS (28 checks passed) on
-its layout built from an empty build folder with the flow of commit `f4af574`, recorded at commit `5ddffda`, and the
-project's own scripts passed on it. Since then only the SRAM wrappers' assertions have changed in the RTL (they now
-start at the first reset, because the core reset reaches a slice two clock edges after power-up), so the slice has
-to be signed off again on that RTL. The top is routed on that slice (flow of commit `ca4d2c2`): its detailed route
+**Status: the slice is signed off; the block is not.** The slice's whole sign-off run ends SIGNOFF PASS (29 checks
+passed, 18 minutes, run at commit `1f66e3f` on the layout built with the flow of commit `f4af574`). Since that
+layout was built, only the SRAM wrappers' assertions have changed in the RTL (they now start at the first reset,
+because the core reset reaches a slice two clock edges after power-up), and the run checks the RTL, the layout and
+their equivalence. The top is routed on that slice (flow of commit `ca4d2c2`): its detailed route
 took 6 hours 14 minutes and left 3 markers at the slices' edges, and its ECO's incremental route did not finish. The
 whole sign-off run of the routed top without its ECO (final stage and run at commit `71fa718`) ended SIGNOFF FAIL
 with setup -122.1 ps, hold -44.6 ps, static IR drop 1.56% / 1.85% against 1.5%, and 530 pins over the slew limit on
@@ -60,8 +60,7 @@ testbenches, coverage and mutants; constraints for `func`, `shift` and `mbist` a
 synthesis to GDS at both levels, with a restitch stage for the scan chains and an ECO stage that repairs the routed
 database; and the hand-off views (`make handoff`).
 
-Open, each in `signoff/pending`: the slice's sign-off on the RTL with the corrected wrapper assertions, and the whole
-top. The top's detailed route takes over six hours on 8 threads, most of it in passes that wait on one or two slow
+Open, each in `signoff/pending`: the whole top. The top's detailed route takes over six hours on 8 threads, most of it in passes that wait on one or two slow
 workers, which leaves no room in a working session for its ECO and sign-off, and the ECO's incremental route leaves
 1,313 markers after its first pass; both are the next work. On the routed top without its ECO, setup misses by
 122.1 ps (FIFO read data into the centre registers), hold by 44.6 ps, port register skew is 47.7 ps against 41.7 ps,
