@@ -81,22 +81,22 @@ module rstore_sram_bank (
     .rd_out(rdata)
   );
 
-  // Check the gated clock
-  // Ticks alternate between the two edges of the wrapper's clock, so a rising edge is always followed by the falling
-  // edge of the same pulse. The enable is sampled just before the rising edge and the gated clock in the high phase
-  // after it.
-  a_clocked: assert property (@(edge clk) disable iff (!rst_n || test_mode)
-    !clk |=> (macro_clock == $past(macro_ce)));
-
-  // Start the state checks at the first reset
+  // Start the checks at the first reset
   // The core reset reaches a slice through plain retiming flops two clock edges after power-up, and the unit's
-  // state is arbitrary until then.
+  // state and its clock gates' latches are arbitrary until then.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= 1'b1;
   end
+
+  // Check the gated clock
+  // Ticks alternate between the two edges of the wrapper's clock, so a rising edge is always followed by the falling
+  // edge of the same pulse. The enable is sampled just before the rising edge and the gated clock in the high phase
+  // after it.
+  a_clocked: assert property (@(edge clk) disable iff (!rst_n || !reset_seen || test_mode)
+    !clk |=> (macro_clock == $past(macro_ce)));
 
   // Check that the test select changes only while the unit leaves the macro idle
   // The select is held constant in every timed mode, so its own path to the gate is not timed.

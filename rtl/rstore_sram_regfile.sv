@@ -104,28 +104,28 @@ module rstore_sram_regfile (
     .wmask_in({64{1'b1}})
   );
 
-  // Check the gated clocks
-  // Ticks alternate between the two edges of the wrapper's clock, which may itself be gated, so a rising edge is
-  // always followed by the falling edge of the same pulse. The enable is sampled just before the rising edge and the
-  // gated clock in the high phase after it.
-  a_read_clocked: assert property (@(edge clk) disable iff (!rst_n || test_mode)
-    (!clk && macro_ren) |=> read_clock);
-  a_read_gated: assert property (@(edge clk) disable iff (!rst_n || test_mode)
-    (!clk && !read_gate_enable) |=> !read_clock);
-  a_write_clocked: assert property (@(edge clk) disable iff (!rst_n || test_mode)
-    (!clk && macro_wen) |=> write_clock);
-  a_write_gated: assert property (@(edge clk) disable iff (!rst_n || test_mode)
-    (!clk && !write_gate_enable) |=> !write_clock);
-
-  // Start the state checks at the first reset
+  // Start the checks at the first reset
   // The core reset reaches a slice through plain retiming flops two clock edges after power-up, and the unit's
-  // state is arbitrary until then.
+  // state and its clock gates' latches are arbitrary until then.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n)
       reset_seen <= 1'b1;
   end
+
+  // Check the gated clocks
+  // Ticks alternate between the two edges of the wrapper's clock, which may itself be gated, so a rising edge is
+  // always followed by the falling edge of the same pulse. The enable is sampled just before the rising edge and the
+  // gated clock in the high phase after it.
+  a_read_clocked: assert property (@(edge clk) disable iff (!rst_n || !reset_seen || test_mode)
+    (!clk && macro_ren) |=> read_clock);
+  a_read_gated: assert property (@(edge clk) disable iff (!rst_n || !reset_seen || test_mode)
+    (!clk && !read_gate_enable) |=> !read_clock);
+  a_write_clocked: assert property (@(edge clk) disable iff (!rst_n || !reset_seen || test_mode)
+    (!clk && macro_wen) |=> write_clock);
+  a_write_gated: assert property (@(edge clk) disable iff (!rst_n || !reset_seen || test_mode)
+    (!clk && !write_gate_enable) |=> !write_clock);
 
   // Check that the two ports never meet on one word
   // The ports have clock gates of their own, so the order of their edges is not fixed.
