@@ -337,7 +337,7 @@ Open items
 ----------
 
 The block is not signed off. The slice has passed its whole sign-off run on the layout from the flow of commit
-``f4af574`` (SIGNOFF PASS, run again at commit ``1f66e3f`` after the SRAM wrappers' assertions changed). The top is routed on
+``f4af574`` (SIGNOFF PASS, run again at commit ``84fb318`` after the SRAM wrappers' assertions changed). The top is routed on
 that slice, but its ECO did not finish, so its figures below come from the sign-off run and the flat timing of the
 routed top without its ECO (``runs/top-rebuild.rst``). The complete sign-off has not yet been run in one piece from
 a clean checkout.

@@ -344,7 +344,7 @@ on extracted wires; earlier stages use estimated wires.
      - 3 routing markers; 8 ``M6.AUX.3`` from the GDS stage's merge
      - 5,914 um\ :sup:`2` top cells (sign-off's figure)
      - ``top-rebuild.rst``
-   * - slice sign-off again after the wrappers' assertion change (layout of ``f4af574``, run at ``1f66e3f``)
+   * - slice sign-off again after the wrappers' assertion change (layout of ``f4af574``, run at ``84fb318``)
      - slice
      - whole sign-off run, SIGNOFF PASS
      - +2.2 / +2.2 ps
@@ -362,5 +362,15 @@ on extracted wires; earlier stages use estimated wires.
      - +8.1 ps on the global route (func)
      - 
      - 0 after detailed route; ECO stopped by DRT-1231
+     - 
+     - ``top-rebuild.rst``
+   * - the same slice, ECO routing again the nets that end on a worker edge inside a pin (not in the flow)
+     - slice
+     - whole sign-off run, SIGNOFF PASS
+     - +2.6 ps
+     - 0
+     - +7.4 ps
+     - 
+     - 0
      - 
      - ``top-rebuild.rst``

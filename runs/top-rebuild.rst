@@ -447,8 +447,14 @@ this slice: the detailed router's incremental pass opens its first workers every
 and a wire that the first route left ending on such a worker edge inside a cell pin (here 5 nm of the SE pin across
 the edge) makes the worker on the other side take the pin without any of its access points. The ECO stage now
 routes every such net again. On this slice the ``mbist`` ECO then found 4 such nets, routed its 52 nets to no
-violations, and the ``shift`` and ``func`` ECOs followed (75 and 1 hold buffers). Its sign-off run had not been made
-when this record was written.
+violations, and the ``shift`` and ``func`` ECOs followed (75 and 1 hold buffers). Its whole sign-off run in its
+own build folder (branch commit ``3d0cc7e``, ``-j 4``) ended::
+
+    SIGNOFF PASS rstore_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +2.6 ps, hold +7.4 ps at the fast corner (above the 6 ps kept for flat timing, against +4.3 ps on the
+signed-off layout) and 63.65 mW. This layout is not yet the flow's: it comes into the flow with the next rebuild of
+the slice, together with the wrappers' assertion change.
 
 ECO on the routed top
 ---------------------
@@ -546,7 +552,8 @@ Three failures came from the flow's GDS stage and the RTL's assertions rather th
 - ``gatesim``: every gate-level run of the top stopped at 1 ns on an SRAM wrapper assertion (``a_select_idle``,
   then, once that was corrected, ``a_clocked``) inside slice 0. The core reset reaches a slice through two plain
   retiming flops, so for the first two edges after power-up the slice runs from its arbitrary power-up state, and
-  the wrappers' checks were only disabled by the reset itself. They now start at the first reset. The wrapper unit
+  the wrappers' checks were only disabled by the reset itself. They now start at the first reset. Sign-off's ``gatesim``
+  on the changed RTL (``--only gatesim``) then passed, 24 of 24. The wrapper unit
   bench (``tests/unit/run_sram.sh``, not run since the SRAM clock gates, whose ports it lacked) was brought up to
   the gated wrappers, starts both tests under port accesses before the first reset (which the old assertions stop at
   2 ns), and has a run in which ``a_select_idle`` must stop a test start under a read.
@@ -591,11 +598,11 @@ SLVT), 207,180 in the block with its four slices (9.7% SLVT), channels of 10.37 
 between slices 2 and 3, and register insertion delays of 272.1 to 519.7 ps at the slow corner. The power figures
 and the IR maps were not made again on this layout.
 
-The slice's whole sign-off run was made again at commit ``1f66e3f``, after the wrappers' assertion change, on the
+The slice's whole sign-off run was made again at commit ``84fb318``, after the wrappers' assertion change, on the
 same layout (``signoff run signoff/rstore_slice.toml -j 6``, 18 minutes)::
 
     SIGNOFF PASS rstore_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with setup +2.2 ps, hold +4.3 ps and 63.73 mW, as before. The synthesis of the changed RTL gives another netlist
 (ABC maps the same function differently once the assertions' helper flop is read in), so the slice's next rebuild
-will differ from this layout; equivalence of the RTL and this layout's netlist passed in this run.
+will differ from this layout; the run's equivalence check (6 items) passed.

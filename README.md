@@ -9,7 +9,7 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 ![The routed block: four slices in a row, the centre column with the FIFO SRAMs, the north band above and the south band below](runs/rstore_route.png)
 
 **Status: the slice is signed off; the block is not.** The slice's whole sign-off run ends SIGNOFF PASS (29 checks
-passed, 18 minutes, run at commit `1f66e3f` on the layout built with the flow of commit `f4af574`). Since that
+passed, 18 minutes, run at commit `84fb318` on the layout built with the flow of commit `f4af574`). Since that
 layout was built, only the SRAM wrappers' assertions have changed in the RTL (they now start at the first reset,
 because the core reset reaches a slice two clock edges after power-up), and the run checks the RTL, the layout and
 their equivalence. The top is routed on that slice (flow of commit `ca4d2c2`): its detailed route
