@@ -572,7 +572,8 @@ The outline is five times as wide as it is tall, with the slices side by side al
 
 A north band runs the whole width above the slices and carries the group buses, with one register stage above each
 slice. A south band carries the drain returns to the centre. Slices take their group input, control and clock on
-their north edge and drive drain data on their south edge. Horizontal signals can cross the block only in the bands,
+their north edge and drive drain data on their south edge. ``busy`` leaves on the north edge at the end that faces
+the centre column, because the top captures it beside the slice's root gate there. Horizontal signals can cross the block only in the bands,
 because the slices take M1 to M6, and the top routes over the slices only on M7, which is vertical. The channels
 between slices are plain and at most 12 um wide.
 

@@ -26,6 +26,11 @@ export SETUP_MARGIN_PS = 10
 # The slice keeps 6 ps of hold for flat timing, where its paths are 4 to 6 ps worse than alone.
 export HOLD_MARGIN_PS = 8
 
+# Routed timing ECO
+# The ECO repairs hold to 8 ps in every mode, as the tree does, so that sign-off keeps the 6 ps. The scan links
+# between tree branches also read about 9 ps lower at the fast corner of sign-off than on the stage's own extraction.
+export ECO_HOLD_MARGIN_PS = 8
+
 # Test control trees
 # scan_en reaches every scan flop and test_mode every clock gate. Groups of up to 24 pins within 30 um get a buffer
 # each, then groups of eight buffers within 100 um.

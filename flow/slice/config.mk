@@ -45,13 +45,16 @@ export PIN_LAYER_VERTICAL = M5
 # Placement
 export PLACE_DENSITY = 0.62
 export SETUP_TARGET_PS = -42
+# An output whose driver is placed more than 10 um from its pin gets a buffer at the pin.
+export OUTPUT_DRIVER_DISTANCE = 10
+export OUTPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # Clock tree and routing
 include $(LEVEL_DIR)/backend.mk
 
 # Checks
-export PIN_NORTH = in_* cfg_* bist_start clk rst_n test_mode scan_en scan_in*
-export PIN_SOUTH = out_* done_* evt_* busy bist_done bist_fail bist_fail_ram* scan_out*
+export PIN_NORTH = in_* cfg_* bist_start clk rst_n test_mode scan_en scan_in* busy
+export PIN_SOUTH = out_* done_* evt_* bist_done bist_fail bist_fail_ram* scan_out*
 export PIN_EAST =
 export PIN_WEST =
 export LIMITS_FILE = $(REPO_DIR)/signoff/rstore_slice.limits.toml

@@ -35,13 +35,18 @@ lappend control clk
 lappend control {*}[ports_in_order bist_start test_mode scan_en scan_in*]
 place_pin_row $data_west top 1.0 $control_west $north_blocked
 place_pin_row $control top $control_west $control_east $north_blocked
+
+# Put busy at the east end of the north edge
+# The top captures busy beside the slice's root clock gate, in the north band at the centre column, which the
+# slice's east end faces. On the south edge the top had to route it round the slice.
+lappend data_east busy
 place_pin_row $data_east top $control_east [expr {$die_width - 1.0}] $north_blocked
 
 # South edge: drain data to the west, completions and status towards the centre
 # In the top the slice's east edge faces the centre column (slices 2 and 3 are mirrored), where every output goes.
 set status_west [expr {0.66 * $die_width}]
 set drain [ports_in_order out_data*]
-set status [ports_in_order out_valid out_word* done_valid done_tag* evt_group evt_park busy bist_done bist_fail \
+set status [ports_in_order out_valid out_word* done_valid done_tag* evt_group evt_park bist_done bist_fail \
   bist_fail_ram* scan_out*]
 place_pin_row $drain bottom 1.0 $status_west $south_blocked
 place_pin_row $status bottom $status_west [expr {$die_width - 1.0}] $south_blocked
