@@ -137,6 +137,58 @@ set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGN
 set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
 
+# Route again the wires that stop on a worker edge inside a pin
+# The incremental pass of the detailed router opens its first workers every 7 global cells from the grid origin. A
+# wire that the first route left ending on such an edge inside a cell pin makes the worker on the other side take
+# the pin, and when none of the pin's access points lies in that worker the router stops with DRT-1231 (slice
+# mbist ECO, s1_payload_q[137]/SE, 5 nm of pin across the edge). Reconnecting a pin of such a net hands the net to
+# the global router, which drops its wires, so it is routed afresh below. Clock nets and macro pins are left alone.
+if {[info exists ::env(ECO_REROUTE_EDGE_PINS)]} {
+  set grid [$block getGCellGrid]
+  set edges_x [dict create]
+  set edges_y [dict create]
+  foreach {axis coordinates} [list x [$grid getGridX] y [$grid getGridY]] {
+    for {set index 0} {$index < [llength $coordinates]} {incr index 7} {
+      dict set edges_$axis [lindex $coordinates $index] 1
+    }
+  }
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+          lappend points $x $y
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set box [$iterm getBBox]
+      set inside 0
+      foreach {x y} $points {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        $iterm disconnect
+        $iterm connect $net
+        lappend rerouted "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+  }
+  puts "eco: [llength $rerouted] nets end on a worker edge inside a pin and are routed again"
+  foreach entry $rerouted {
+    puts "    $entry"
+  }
+}
+
 # Repair what the swaps left
 # The router destroys the wires of every net that a repair touches, and only those nets are routed again below.
 if {[worst_slack max] < $setup_margin} {

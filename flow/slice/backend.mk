@@ -30,6 +30,7 @@ export HOLD_MARGIN_PS = 8
 # The ECO repairs hold to 8 ps in every mode, as the tree does, so that sign-off keeps the 6 ps. The scan links
 # between tree branches also read about 9 ps lower at the fast corner of sign-off than on the stage's own extraction.
 export ECO_HOLD_MARGIN_PS = 8
+export ECO_REROUTE_EDGE_PINS = 1
 
 # Test control trees
 # scan_en reaches every scan flop and test_mode every clock gate. Groups of up to 24 pins within 30 um get a buffer
