@@ -453,7 +453,11 @@ own build folder (branch commit ``3d0cc7e``, ``-j 4``) ended::
     SIGNOFF PASS rstore_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with setup +2.6 ps, hold +7.4 ps at the fast corner (above the 6 ps kept for flat timing, against +4.3 ps on the
-signed-off layout) and 63.65 mW. This layout is not yet the flow's: it comes into the flow with the next rebuild of
+signed-off layout) and 63.65 mW. ``scripts/view_check.sh --level rstore_slice`` on it first stopped in its own
+code (a budget's reference register with brackets in its braced name, ``s2_payload_q[129]$_DFF_P_/CLK``, broke the
+pattern that strips it); with that fixed, the abstract and the three timing models agree with the routed netlist
+within 1.62 ps at every port (clock-to-output -1.61 ps at ``out_data[29]`` at the slow corner, against 8.6 to 12.4 ps
+at the five long-wire outputs before). This layout is not yet the flow's: it comes into the flow with the next rebuild of
 the slice, together with the wrappers' assertion change.
 
 ECO on the routed top

@@ -292,11 +292,12 @@ if {$step eq "model"} {
 
   # Apply the flat run's port constraints
   # Budgets that refer to a register inside the level lose that reference, which moves the arrivals but no figure
-  # below, because every figure is taken against the port's own external delay.
+  # below, because every figure is taken against the port's own external delay. A braced register name may hold
+  # brackets, so the reference ends at the closing brace.
   set applied 0
   set constraints [open $out/flat_$corner.sdc]
   while {[gets $constraints line] >= 0} {
-    regsub {\s-reference_pin\s+\[get_pins[^\]]*\]} $line {} line
+    regsub {\s-reference_pin\s+\[get_pins\s+(\{[^\}]*\}|[^\]\s]*)\]} $line {} line
     if {![regexp {^(create_clock|set_clock_uncertainty|set_driving_cell|set_load|set_input_delay|set_output_delay|set_input_transition|set_case_analysis)\s} $line]} continue
     if {[regexp {get_pins|get_cells} $line]} continue
     eval $line
