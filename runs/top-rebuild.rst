@@ -553,6 +553,8 @@ Three failures came from the flow's GDS stage and the RTL's assertions rather th
   cell name that it cannot place. The merged slice cell then has the same cells, shape counts and instances as the
   slice's own GDS. Sign-off's ``lvs`` on the new GDS passed (7 of 7, ``--only lvs``). The three ``M6.AUX.3``
   markers that the report names lie on that via cell in slice 3, whose two drawings together bent the M6 shape.
+  Sign-off's ``drc`` on the new GDS (``--only drc``, 75 minutes on the 286 windows that it draws) found no marker
+  outside the rules that stock blocks break.
 - ``gatesim``: every gate-level run of the top stopped at 1 ns on an SRAM wrapper assertion (``a_select_idle``,
   then, once that was corrected, ``a_clocked``) inside slice 0. The core reset reaches a slice through two plain
   retiming flops, so for the first two edges after power-up the slice runs from its arbitrary power-up state, and

@@ -17,7 +17,7 @@ took 6 hours 14 minutes and left 3 markers at the slices' edges, and its ECO's i
 whole sign-off run of the routed top without its ECO (final stage and run at commit `71fa718`) ended SIGNOFF FAIL
 with setup -122.1 ps, hold -44.6 ps, static IR drop 1.56% / 1.85% against 1.5%, and 530 pins over the slew limit on
 the test control trees; its gate-level, LVS and DRC failures came from the power-up assertions and from the GDS
-stage, both now fixed in the flow, and LVS passes on the new GDS (`runs/top-rebuild.rst`). Every miss stands in
+stage, both now fixed, and sign-off's gatesim, lvs and drc pass on them (`runs/top-rebuild.rst`). Every miss stands in
 `signoff/pending` with its figure and cause. The routed slice is in `runs/rstore_slice_route.png`.
 
 ## Targets and results
@@ -40,12 +40,12 @@ stage, both now fixed in the flow, and LVS passes on the new GDS (`runs/top-rebu
 | Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), second pass | `scripts/power_figures.sh` |
 | Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), second pass | `scripts/power_figures.sh` |
 | Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates) | slice sign-off run; `runs/power-figures.rst` |
-| DRC, LVS, antennas | clean | slice clean; top: 3 routing markers left by the detailed route, LVS clean on the new GDS stage, DRC rerun on it pending; no antenna rules in the kit | sign-off runs |
+| DRC, LVS, antennas | clean | slice clean; top: 3 routing markers left by the detailed route, DRC and LVS clean on the new GDS stage; no antenna rules in the kit | sign-off runs |
 | Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.0 / 98.63% | slice sign-off run; top `signoff run --only coverage,mutants` after the RTL change |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
 | Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the routed netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
-| Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | slice: abstract and models read back; every input arc within 2.7 ps, 158 of 163 outputs within 5 ps, five outputs on long internal wires 5.0 to 12.4 ps early | `scripts/view_check.sh`, `runs/views-check.rst` |
+| Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | slice: abstract and models read back; every input arc within 2.7 ps, 158 of 163 outputs within 5 ps, five outputs on long internal wires 5.0 to 12.4 ps early; a trial layout with the flow's new output buffers agrees within 1.62 ps at every port | `scripts/view_check.sh`, `runs/views-check.rst`, `runs/top-rebuild.rst` |
 | Flat timing across the hierarchy | no violation | routed top without its ECO: setup -122.1 ps (the core reset into slice 3 -90.5 ps), hold -44.6 ps at FF in func, -24.4 ps at FF in shift (into slice 0) | `scripts/flat_timing.sh` |
 
 The power figures of the whole block and the top's IR map (`runs/rstore_ir_map.png`) are from the top's second pass,
@@ -65,8 +65,9 @@ workers, which leaves no room in a working session for its ECO and sign-off, and
 1,313 markers after its first pass; both are the next work. On the routed top without its ECO, setup misses by
 122.1 ps (FIFO read data into the centre registers), hold by 44.6 ps, port register skew is 47.7 ps against 41.7 ps,
 the upper levels of the test control trees break the slew limit, and the static drop is 1.56% / 1.85% against the
-top's 1.5% share; a stronger grid (`runs/top-grid-ir.rst`) is not yet in the flow. The slice's timing views differ
-from its routed netlist by more than the project's 5 ps at five outputs on long wires. `make signoff` has not yet
+top's 1.5% share; a stronger grid (`runs/top-grid-ir.rst`) is not yet in the flow. The signed-off slice's timing views differ
+from its routed netlist by more than the project's 5 ps at five outputs on long wires, which the flow now buffers at
+the pin; the slice has not yet been rebuilt with that change. `make signoff` has not yet
 been run in one piece from a clean checkout.
 
 ## Using the repository
