@@ -383,13 +383,22 @@ foreach {clock_name reference} $::env(CTS_BALANCE_CLOCKS) {
   set reference_mean [mean_arrival $reference_pins]
 
   # The clock's port drives its test mux, through repair buffers, and the tree starts after the mux
+  # A port that also feeds logic as data has a buffer beside the mux, so the one gate among its sinks is the mux.
   set net [[$block findBTerm $clock_name] getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
     set roots {}
+    set gates {}
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         lappend roots $iterm
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates $iterm
+        }
       }
+    }
+    if {[llength $gates] == 1} {
+      set roots $gates
+      break
     }
     set first [[lindex $roots 0] getInst]
     if {[llength $roots] != 1 || ![string match BUF* [[$first getMaster] getName]]} break

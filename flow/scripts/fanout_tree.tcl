@@ -105,6 +105,28 @@ foreach name $::env(FANOUT_NETS) {
   puts "fanout_tree: $name drives $total pins through [expr {$buffers + 1}] buffers in [expr {$level + 1}] levels"
 }
 
+# Buffer the long legs of the upper levels
+# Where the upper groups span hundreds of um, as at the top, a leg from one buffer to the next breaks the slew limit
+# by far. Repair then runs on the trees' nets alone, without constraints, so that the constant nets have a slew.
+# Legs are cut at 100 um: at the slew target alone, a leg of 207 um passed here and reached 354 ps once the hold
+# buffers of the later stages had been placed around its ends.
+if {[info exists ::env(FANOUT_REPAIR)] && $::env(FANOUT_REPAIR)} {
+  source $::env(SET_RC_TCL)
+  set tree_nets {}
+  foreach name $::env(FANOUT_NETS) {
+    foreach net [$block getNets] {
+      if {[string match ${name}_tree* [$net getName]]} {
+        lappend tree_nets [$net getName]
+      }
+    }
+  }
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_nets $tree_nets]
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+  unset_dont_touch [get_nets *]
+}
+
 # Legalize the new buffers
 detailed_placement
 check_legal

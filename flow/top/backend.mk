@@ -59,15 +59,17 @@ export FANOUT_NETS = scan_en test_mode
 export FANOUT_LEVELS = {24 40} {8 120} {8 400}
 export FANOUT_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
 export FANOUT_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+# The upper levels reach across the block: from the buffer at the west port to the last groups' buffers, up to
+# 800 um on M2 and M3, which gave 4.32 ns of slew. Repair buffers those legs in the same stage.
+export FANOUT_REPAIR = 1
 
 # Routing
-# Repair on the global route in func, and for slew and load only
-# The top's setup and hold misses after the tree (-354 ps and -366 ps) come from its clock structure, which repair
-# cannot mend: setup repair in mbist and hold repair in func each ran for over 20 minutes without finishing. Hold was
-# repaired on the tree up to its cap of 10% of the cells.
+# Repair on the global route in func only. With the axi_clk branch balanced and the test control trees buffered
+# before the tree stages, the func global route started at -27.1 ps setup and -40.3 ps hold and its repair took
+# about 20 minutes (to -21.8 ps and -4.1 ps after the incremental route). mbist and shift are left to the ECO stage.
 export GRT_REPAIR_MODES = func
-export GRT_REPAIR_SETUP = 0
-export GRT_REPAIR_HOLD = 0
+export GRT_REPAIR_SETUP = 1
+export GRT_REPAIR_HOLD = 1
 # At 25% the global route of the top ended with congestion (GRT-0116, after 50 rip-up iterations), and the slice
 # had shown that 25% sends nets on long detours, so the top routes at 10% as well.
 export ROUTE_ADJUSTMENT = 0.10
