@@ -1,0 +1,123 @@
+Top: detailed-route time, test control trees and the global-route repair
+======================================================================
+
+The top's last detailed route (flow of commit ``ca4d2c2``) took 6 h 14 min on 8 threads, which leaves no room in
+a working session for its ECO and sign-off. This record reads where that time went, tries one cure that failed,
+and rebuilds the top through global route with the fixes of its other misses. The rebuild ran in a second build
+folder on the trial slice (busy on the north edge, output buffers at far pins), whose abstract is the one that the
+flow now builds; the main build's slice was being rebuilt from the committed flow at the same time.
+
+Where the detailed route spends its time
+----------------------------------------
+
+From ``5_2_route.log`` of the ``ca4d2c2`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Elapsed
+     - Processor time
+     - Violations after
+   * - 0
+     - 33 min
+     - 4 h 08 min
+     - 33,076
+   * - 1 to 3
+     - 1 h 31 min
+     - 11 h 08 min
+     - 2,303
+   * - 4 to 17
+     - 3 h 53 min
+     - 5 h 46 min
+     - 4
+   * - 18 to 64
+     - 17 min
+     - 2 h 09 min
+     - 3
+
+From pass 4 on, processor time is close to elapsed time, so each pass waits on one or two workers. The first
+pass's violations lie on every layer from M2 to M6, 10,469 of them on M2. The routed database's own wiring,
+counted in 5 um tiles from ``final.def``, is densest below the ingress pins and at the top of the centre column
+(x = 375 to 455 um, y = 135 to 165 um): up to 534 nets, 3,406 wire segments and 3,655 vias a tile, against a few
+hundred elsewhere in the bands. That is where the 561 ingress wires come down at four tracks apart and the group
+buses for the four slices leave the centre column, and where the last three markers stayed.
+
+Layer adjustments (stopped)
+---------------------------
+
+On this evidence M2 and M3 were given more of their tracks back for pin access (adjustments of 0.45 and 0.25 in
+place of 0.10), so that the global route would put the through wires higher. The global route of the new top and,
+as a check, of the ``ca4d2c2`` tree both stayed in their congestion iterations (``grt::FastRouteCore::mazeRouteMSMD``
+in a stack sample) for over 50 minutes, against 32 minutes for the whole stage before, and both runs were stopped.
+The north band has no spare horizontal capacity, so the setting was dropped. The detailed route's time follows
+from the band's wire count, and the cure is fewer cells and wires in the bands, which the changes below give in
+part.
+
+Fixes in this rebuild
+---------------------
+
+* Test control trees. The upper levels of the ``scan_en`` and ``test_mode`` trees ran up to 800 um on M2 and M3
+  from one buffer (4.32 ns of slew). ``flow/scripts/fanout_tree.tcl`` now repairs the trees' own nets in the same
+  stage, without constraints and with every other net untouched, and cuts legs at 100 um. At the slew target alone
+  the repair passed a leg of 207 um that reached 354 ps (limit 320 ps) once the tree stages' hold buffers stood
+  around its ends, so the first run of this record still has that one pin over the limit; the 100 um cut came
+  after it and has not yet run through the tree stages.
+* Fanout. The placement repair of the top now caps fanout at 16. One FIFO SRAM output bit of the packet header had
+  driven 66 pins and two buffers of 81 and 87 loads (192 ps of slew), 122 ps short of setup in sign-off.
+* axi_clk balance. In this placement the ``axi_clk`` port fed a data buffer beside its test mux, and the balance
+  took the buffer for the mux (``axi_clk to u_regs has no timed registers below it``). It now takes the one gate
+  among the port's sinks.
+* Repair on the func global route, setup and hold, which the old tree's misses had made too slow to finish.
+* Power grid: M8 at 0.48 um straps, M7 pairs at a 1.28 um pitch in a window over each slice's centre line and over
+  each FIFO SRAM column, and M6 pairs over each FIFO SRAM (``runs/top-grid-ir.rst``). Its static drop has not yet
+  been read by sign-off on a routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ca4d2c2`` (previous slice)
+     - This rebuild (trial slice)
+   * - registers on the tree's estimate
+     - 259.5 to 533.7 ps
+     - 276.6 to 473.8 ps
+   * - port registers on the tree's estimate
+     - spread 109.0 ps
+     - spread 70.6 ps
+   * - hold buffers on the tree (mbist, shift)
+     - 3,609 and 2,674
+     - 1,798 and 2,149
+   * - setup after the tree stages (mbist, func)
+     - -22.5 and -21.8 ps
+     - -1.0 and -0.6 ps
+   * - func global route, before repair: registers, port registers
+     - spread 106.8 and 37.4 ps
+     - spread 74.0 and 34.2 ps
+   * - func global route, before repair: setup, hold
+     - -65.0 and -37.4 ps
+     - -27.1 and -40.3 ps
+   * - func global route after its repair and incremental route: setup, hold
+     - -44.1 and -38.2 ps (no setup or hold repair)
+     - -21.8 and -4.1 ps (213 hold buffers)
+   * - global route congestion entries
+     - 4
+     - 1
+
+The slice's abstract changed between the two columns (busy moved to the north edge, next to the root gates), so
+the gain is not the fixes' alone.
+
+The detailed route of this rebuild was started on 7 threads to compare its first pass with the table above, and
+stopped after it, since the whole route could not end within the session:
+
+.. code-block:: text
+
+   ca4d2c2, 8 threads:  [INFO DRT-0199]   Number of violations = 33076.
+                        [INFO DRT-0267] cpu time = 04:08:12, elapsed time = 00:33:12
+   rebuild, 7 threads:  [INFO DRT-0199]   Number of violations = 37023.
+                        [INFO DRT-0267] cpu time = 04:55:44, elapsed time = 00:40:50
+
+The first pass found 12% more violations with the same share on each layer, and the most added on M7 (shorts
+386 to 627) and V6 (cut spacing 521 to 878), where the new grid's M7 pairs and their via arrays stand. The 2,300
+fewer hold buffers did not make the route easier. The top's detailed route therefore stays at about six hours on
+8 threads, and it is run at the start of a working session of its own.
