@@ -107,14 +107,15 @@ Layer      Strap width, each net  Pitch of a VDD and VSS pair  Joins
 =========  =====================  ===========================  ================================================
 M9         4.0 um, 1 um apart     10.0 um                      the bumps, and M8 through V8 arrays at a 0.25 um
                                                                cut pitch
-M8         2.0 um, 1 um apart     6.0 um                       M7
+M8         0.48 um, 0.04 um apart 1.04 um                      M7
 M7         0.544 um               5.44 um                      the slices' M6 supply pins, the top's M6 straps
 M6 and M5  0.288 um and 0.12 um   5.4 um                       the M2 and M1 rails, the SRAMs' M4 bars
 =========  =====================  ===========================  ================================================
 
-Beside each slice's centre line and at each FIFO SRAM, extra M7 pairs fill the gaps of the 5.44 um pattern, and M5
-straps at a 0.9 um pitch cover the FIFO SRAMs' supply bars, because the IR check feeds each macro's supply pins at
-the macro's centre line. Current enters at the bumps, spreads on M9 and M8, and goes down through M7 to the slices' M6 pins and to the top's
+M7 pairs stand at a 1.28 um pitch, in place of the 5.44 um pattern, in a 7.2 um window over each slice's centre
+line and across the width of each FIFO SRAM column, and M5 straps at a 0.9 um pitch and M6 pairs at 2.7 um cover the FIFO SRAMs'
+supply bars, because the IR check feeds each macro's supply pins at the macro's centre line. Inside a slice, every
+row end at an SRAM's keep-out has an M5 pair of its own. Current enters at the bumps, spreads on M9 and M8, and goes down through M7 to the slices' M6 pins and to the top's
 own M6 and M5 straps. Inside a slice it runs on M6 and M5 down to the rails, with M5 straps at 1.8 um over every SRAM.
 You add no straps of your own over the block.
 
@@ -336,11 +337,13 @@ that whole current in at the slice's centre, which is where the top's worst drop
 Open items
 ----------
 
-The block is not signed off. The slice has passed its whole sign-off run on the layout from the flow of commit
-``f4af574`` (SIGNOFF PASS, run again at commit ``84fb318`` after the SRAM wrappers' assertions changed). The top is routed on
-that slice, but its ECO did not finish, so its figures below come from the sign-off run and the flat timing of the
-routed top without its ECO (``runs/top-rebuild.rst``). The complete sign-off has not yet been run in one piece from
-a clean checkout.
+The block is not signed off. The slice rebuilt from the current RTL and flow passed every sign-off check but its
+static drop (1.02% on VDD against 0.9%, at two row ends next to SRAM keep-outs); the grid fix for it is in the flow
+and has not yet been routed. The previous slice layout signed off. The top's figures below come from the sign-off
+run and the flat timing of the top routed on that previous slice, without its ECO (``runs/top-rebuild.rst``); the
+top has since been rebuilt on the current slice through global route, with fixes for its slew, setup and grid
+misses that sign-off has not yet read (``runs/top-route-time.rst``). The complete sign-off has not yet been run in
+one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +351,11 @@ a clean checkout.
    * - Item
      - State
    * - slice hold margin
-     - The slice's hold slack is 4.3 ps at the fast corner, under the 6 ps that the specification keeps inside the
-       slice for flat timing. Flat timing of the routed block reads +4.2 ps inside each slice.
+     - The rebuilt slice's hold slack is 3.8 ps at the fast corner, under the 6 ps that the specification keeps
+       inside the slice for flat timing. Flat timing of the previous routed block read +4.2 ps inside each slice.
+   * - slice timing model
+     - The rebuilt slice's model gives ``evt_group`` 33.8 ps earlier at the slow corner than its routed netlist;
+       every other port agrees within 5 ps.
    * - top timing
      - Setup misses by 122.1 ps at the slow corner in ``func`` and ``mbist`` (597 endpoints), from the FIFO SRAMs'
        read data into the centre registers, and by 90.5 ps on the core reset into slice 3 in flat timing. Hold misses

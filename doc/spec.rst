@@ -610,13 +610,18 @@ and VSS alternating, each bump given as points on the M9 straps under its pad.
      - 0.544 um, crossing the slices' M6 pins
      - 5.44 um
    * - M8
-     - 2.0 um, the layer's largest width
-     - 6.0 um
+     - 0.48 um, 0.04 um apart
+     - 1.04 um
    * - M9
      - 4.0 um
      - 10.0 um
 
-M8 and M9 carry no signals, so they are as wide as their spacing rules allow. Each bump's pad is taken as 20 um
+M8 and M9 carry no signals. Straps under 0.5 um need only 0.04 um between them, so narrow M8 straps give each net
+46% of the layer. The IR solver feeds a macro's supply pins at their middle, so the grids are strengthened where the
+current enters: at the top, M7 pairs at a 1.28 um pitch in a 7.2 um window over each slice's centre line and across
+each FIFO SRAM column, and M6 pairs over each FIFO SRAM; in the slice, M5 straps at a 1.8 um pitch over every SRAM,
+with via arrays on its M4 bars, and an M5 pair just inside every row end that an SRAM's keep-out cuts, since such a
+row's rails can end short of the regular straps. Each bump's pad is taken as 20 um
 square, which covers two M9 straps of its own net, and ``flow/top/bumps.tcl`` gives each of them points every 2 um
 under the pad (``signoff/rstore_bumps.toml``).
 

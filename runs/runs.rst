@@ -374,3 +374,33 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 
      - ``top-rebuild.rst``
+   * - slice rebuilt from the committed flow (RTL and flow of ``47cdc77``, run at ``9aaf504``)
+     - slice
+     - whole sign-off run, SIGNOFF FAIL (static drop only)
+     - +10.0 / +10.0 ps
+     - 0
+     - +3.8 ps
+     - 
+     - 0
+     - 5,752 + 6,788 um\ :sup:`2`
+     - ``slice-rebuild.rst``
+   * - top on the trial slice, M2 and M3 adjustments 0.45 and 0.25 (not in the flow)
+     - top
+     - global route, stopped after 53 min in its congestion iterations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top-route-time.rst``
+   * - top on the trial slice, fanout cap, test control repair, func repair on the global route, new grid
+     - top
+     - first pass of the detailed route, stopped
+     - -21.8 ps (func, global route)
+     - 
+     - -4.1 ps (func, global route)
+     - 1 congested gcell
+     - 37,023 after pass 0
+     - 
+     - ``top-route-time.rst``
