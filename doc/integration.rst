@@ -341,7 +341,7 @@ The block is not signed off. The slice rebuilt from the current RTL and flow pas
 static drop (1.02% on VDD against 0.9%, at two row ends next to SRAM keep-outs); the grid fix for it is in the flow
 and has not yet been routed. The previous slice layout signed off. The top's figures below come from the sign-off
 run and the flat timing of the top routed on that previous slice, without its ECO (``runs/top-rebuild.rst``); the
-top has since been rebuilt on the current slice through global route, with fixes for its slew, setup and grid
+top has since been rebuilt on the current slice through its clock tree, with fixes for its slew, setup and grid
 misses that sign-off has not yet read (``runs/top-route-time.rst``). The complete sign-off has not yet been run in
 one piece from a clean checkout.
 

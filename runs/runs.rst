@@ -404,3 +404,13 @@ on extracted wires; earlier stages use estimated wires.
      - 37,023 after pass 0
      - 
      - ``top-route-time.rst``
+   * - top on the rebuilt slice, with and without the clock nets' spacing rule
+     - top
+     - global route, repair stopped in the router twice (GRT-0183)
+     - -54.4 / -57.0 ps before repair (func)
+     - 
+     - -34.4 / -36.2 ps before repair (func)
+     - 
+     - 
+     - 
+     - ``top-route-time.rst``

@@ -121,3 +121,25 @@ The first pass found 12% more violations with the same share on each layer, and 
 386 to 627) and V6 (cut spacing 521 to 878), where the new grid's M7 pairs and their via arrays stand. The 2,300
 fewer hold buffers did not make the route easier. The top's detailed route therefore stays at about six hours on
 8 threads, and it is run at the start of a working session of its own.
+
+Global route on the current slice (stopped twice in the router)
+----------------------------------------------------------------
+
+The main build's top was then built on the rebuilt slice's views with the same flow. Floorplan to tree took 25
+minutes; the tree came out wider than on the trial slice (registers 250.9 to 470.8 ps, port registers spread
+142.8 ps, 5,816 hold buffers, setup -43.2 ps in func after the tree stages). The func global route read -54.4 ps
+setup and -34.4 ps hold before repair, and its repair then stopped inside the router:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: _38858__part24_gclk
+   [ERROR GRT-0183] Net net15034: heap underflow during 3D maze routing.
+   Error: global_route.tcl, 43 GRT-0183
+
+The line is ``repair_design``, which routes the nets that it changes through the global router. Since the router
+had just dropped a clock net's spacing rule, a second run took the rule off every clock net (826 nets) before
+routing. It read -57.0 ps and -36.2 ps before repair and stopped at the same command on another net
+(``[ERROR GRT-0183] Net net22192: heap underflow during 3D maze routing.``), so the spacing rule is not the cause
+and that change was taken out again. The trial top had passed the same stage. The next attempt repairs slew and
+load on the placement estimate instead of inside the global route's session; the top has no global route on the
+current slice yet.

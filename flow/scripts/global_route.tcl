@@ -16,21 +16,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
-# Drop the clock nets' spacing rule where the level asks
-# At the top, repair stopped inside the router (GRT-0183, heap underflow during 3D maze routing) just after the
-# router had dropped the rule on a congested gate net to reduce congestion, so the top routes its clocks on their
-# own layers at normal spacing.
-if {[info exists ::env(GRT_CLOCK_NDR)] && !$::env(GRT_CLOCK_NDR)} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr cleared
-    }
-  }
-  puts "global_route: spacing rule taken off $cleared clock nets"
-}
-
 # Route
 # Signals stay on M2 to the level's top layer, and clocks on their own layers. Each mode's run routes afresh, because the
 # global routes are not kept in the database.

@@ -29,7 +29,7 @@ export CTS_GATE_SINKS = 16
 export CTS_GATE_TREES = 0
 export CTS_SRAM_GATE = ICGx8DC_ASAP7_75t_SL
 export CTS_SRAM_GATE_PS = 70
-# Clock nets route on M5 and M6, and the tree is estimated on those layers. Each region's tree
+# Clock nets route on M5 and M6 with double spacing, and the tree is estimated on those layers. Each region's tree
 # stays inside its band or column (flow/top/clock_structure.tcl). With M7 allowed as well, the global route still took
 # a branch across slice 1 round the slice instead of over it.
 export CTS_CLOCK_LAYERS = M5 M6
@@ -70,9 +70,6 @@ export FANOUT_REPAIR = 1
 export GRT_REPAIR_MODES = func
 export GRT_REPAIR_SETUP = 1
 export GRT_REPAIR_HOLD = 1
-# The clock nets keep their layers but lose their double spacing before the global route: with it, the repair
-# stopped inside the router (GRT-0183) on the rebuilt top.
-export GRT_CLOCK_NDR = 0
 # At 25% the global route of the top ended with congestion (GRT-0116, after 50 rip-up iterations), and the slice
 # had shown that 25% sends nets on long detours, so the top routes at 10% as well.
 export ROUTE_ADJUSTMENT = 0.10

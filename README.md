@@ -15,9 +15,9 @@ no via (`runs/slice-rebuild.rst`). The grid now gives every such row end a strap
 and that layout has not yet been routed. The previous slice layout (flow of commit `f4af574`) had signed off with
 SIGNOFF PASS. The top's sign-off figures below are from the top routed on that previous slice (flow of commit
 `ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL; the slice's outline has since followed its new
-netlist, so that top no longer fits the current slice. The top has been rebuilt on the current slice through global
-route with the fixes of its slew, setup and grid misses (`runs/top-route-time.rst`); its detailed route takes about
-six hours on 8 threads and is the next run. Every miss stands in `signoff/pending` with its figure and cause.
+netlist, so that top no longer fits the current slice. The top has been rebuilt on the current slice through its clock tree with the fixes of its slew, setup and grid
+misses, and the repair on its global route stopped twice inside the router (`runs/top-route-time.rst`); its
+detailed route takes about six hours on 8 threads. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
