@@ -143,7 +143,7 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/5_1_grt_shift.odb
 	  GRT_FROM=5_1_grt_shift.odb GRT_TO=5_1_grt.odb LOG_NAME=5_1_grt_func
 
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb flow/scripts/detail_route.tcl
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=detail_route FLOW_THREADS=$(ROUTE_THREADS) LOG_NAME=5_2_route
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=detail_route FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) LOG_NAME=5_2_route
 
 # Timing ECO on the routed top, in mbist, shift and then func
 .PHONY: eco-top

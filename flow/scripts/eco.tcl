@@ -191,6 +191,8 @@ foreach entry $rerouted {
 
 # Repair what the swaps left
 # The router destroys the wires of every net that a repair touches, and only those nets are routed again below.
+# Slew and load come first, because the routed wires can leave a driver just over the limit that its estimate met.
+repair_design
 if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }

@@ -40,6 +40,13 @@ source $::env(FLOW_DIR)/scripts/clock_report.tcl
 clock_report "global route"
 report_worst_slack -max
 report_worst_slack -min
+
+# Keep the route unrepaired where the level leaves the repair to its routed ECO
+if {[info exists ::env(GRT_REPAIR)] && !$::env(GRT_REPAIR)} {
+  puts "global_route: no repair on the global route at this level"
+  write_db $::env(LEVEL_OUT)/$::env(GRT_TO)
+  exit
+}
 repair_design
 if {$::env(SIGNOFF_MODE) ne "shift" && (![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP))} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal

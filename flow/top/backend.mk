@@ -64,12 +64,16 @@ export FANOUT_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export FANOUT_REPAIR = 1
 
 # Routing
-# Repair on the global route in func only. With the axi_clk branch balanced and the test control trees buffered
-# before the tree stages, the func global route started at -27.1 ps setup and -40.3 ps hold and its repair took
-# about 20 minutes (to -21.8 ps and -4.1 ps after the incremental route). mbist and shift are left to the ECO stage.
+# The top's global route is not repaired. On the current slice its repair stopped twice in repair_design with
+# GRT-0183 (heap underflow during 3D maze routing) in the router's incremental update, with and without the clock
+# nets' spacing rule and with the layer assignment's resistance awareness switched off for the update; without
+# repair_design, the setup repair spent over 35 minutes in that 3D maze routing (a stack sample) without ending its
+# first iteration. Without the resistance-aware assignment the route itself reads -826.9 ps. So the routed ECO
+# repairs slew, load, setup and hold on the extracted wires (runs/top-route-time.rst).
 export GRT_REPAIR_MODES = func
-export GRT_REPAIR_SETUP = 1
-export GRT_REPAIR_HOLD = 1
+export GRT_REPAIR = 0
+# Every second pass of the detailed route writes its markers, to show where the late passes spend their time.
+export DRT_REPORT_STEP = 2
 # At 25% the global route of the top ended with congestion (GRT-0116, after 50 rip-up iterations), and the slice
 # had shown that 25% sends nets on long detours, so the top routes at 10% as well.
 export ROUTE_ADJUSTMENT = 0.10
