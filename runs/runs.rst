@@ -414,3 +414,33 @@ on extracted wires; earlier stages use estimated wires.
      - 
      - 
      - ``top-route-time.rst``
+   * - slice with the row-end straps (route at ``b30d374``, ECO and views at ``5dd1bff``)
+     - slice
+     - whole sign-off run, SIGNOFF FAIL (slew at nine pins, 0.326 ns against 0.32 ns)
+     - +9.3 / +9.3 ps
+     - 0
+     - +3.3 ps
+     - 
+     - 0
+     - 5,754 + 6,788 um\ :sup:`2`
+     - ``slice-rebuild.rst``
+   * - the same route, slew and load repaired in the ECO (``5dd1bff``)
+     - slice
+     - whole sign-off run, SIGNOFF PASS
+     - +9.2 / +9.2 ps
+     - 0
+     - +3.3 ps
+     - 
+     - 0
+     - 5,754 + 6,788 um\ :sup:`2`
+     - ``slice-rebuild.rst``
+   * - top on the rebuilt slice, global route repair variants (no resistance awareness; errors caught; awareness off for the repair; no repair_design)
+     - top
+     - global route; each repair stopped or stalled in the router's 3D maze routing
+     - -826.9 ps before repair without resistance awareness, else -54.4 ps (func)
+     - 
+     - -52.7 / -34.4 ps (func)
+     - 
+     - 
+     - 
+     - ``top-route-time.rst``

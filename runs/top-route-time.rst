@@ -143,3 +143,46 @@ routing. It read -57.0 ps and -36.2 ps before repair and stopped at the same com
 and that change was taken out again. The trial top had passed the same stage. The next attempt repairs slew and
 load on the placement estimate instead of inside the global route's session; the top has no global route on the
 current slice yet.
+
+Global route without repair
+---------------------------
+
+Four runs of the func global route from the same tree database (first rebuilt slice's views, 4 or 6 threads, each
+in a folder of its own) looked for a repair that the router would finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 1
+     - layer assignment without resistance awareness
+     - setup -826.9 ps and hold -52.7 ps before repair, worst clock slew 103.4 ps; ``repair_design`` ended (269
+       buffers in 179 nets); stopped in the setup repair, since the route itself is unusable
+   * - 2
+     - each repair command caught and the stage carried on
+     - ``repair_design`` stopped with GRT-0183 on ``net15034`` as before; the setup repair then stopped at once
+       with ``[ERROR GRT-0172] Invalid index for position (653, 24).``, so the router's state is lost after
+       the first error
+   * - 3
+     - ``grt::set_resistance_aware 0`` after the route, before the repair
+     - the same GRT-0183 on ``net15034``
+   * - 4
+     - no ``repair_design``, setup and hold repair only
+     - no error, but the setup repair had not finished its first iteration after 38 minutes; a stack sample showed
+       it in ``grt::FastRouteCore::mazeRouteMSMDOrder3D`` under ``GlobalRouter::updateDirtyRoutes``, the
+       same 3D maze routing, and the run was stopped
+
+Without the resistance-aware layer assignment, long nets that go round the slices stay on M2 and M3 and the route
+misses setup by 826.9 ps, so that assignment stays. With it, every repair that reroutes nets goes through the
+router's incremental 3D maze routing, which stops (runs 2 and 3) or stalls (run 4) on this database. The trial top
+had passed the same stage, so the fault depends on the data. The OpenROAD tracker has this error as a known fault
+of the 3D maze routing (issues 3494, 5727 and 10273), fixed after the version installed here by restoring the
+edge instead of stopping.
+
+The top's global route is therefore left unrepaired (``GRT_REPAIR = 0`` in ``flow/top/backend.mk``), and the
+routed ECO repairs slew and load as well as setup and hold on the extracted wires. The ECO's ``repair_design``
+was added for the slice (``runs/slice-rebuild.rst``) and serves the top the same way. The top's detailed route
+now writes its markers every second pass, so that the next route shows where its late passes spend their time,
+and runs on 12 threads, since it runs alone after the slice.

@@ -8,16 +8,15 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 
 ![The routed block: four slices in a row, the centre column with the FIFO SRAMs, the north band above and the south band below](runs/rstore_route.png)
 
-**Status: neither level is signed off.** The slice was rebuilt from the committed RTL and flow (commit
-`47cdc77`). Its whole sign-off run passed every check but the static IR drop, 1.02% on VDD and 0.95% on VSS against
-the slice's 0.9% share, at two clock buffers in the last sites of rows cut by an SRAM keep-out, whose rails reached
-no via (`runs/slice-rebuild.rst`). The grid now gives every such row end a strap pair of its own (commit `b30d374`),
-and that layout has not yet been routed. The previous slice layout (flow of commit `f4af574`) had signed off with
-SIGNOFF PASS. The top's sign-off figures below are from the top routed on that previous slice (flow of commit
-`ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL; the slice's outline has since followed its new
-netlist, so that top no longer fits the current slice. The top has been rebuilt on the current slice through its clock tree with the fixes of its slew, setup and grid
-misses, and the repair on its global route stopped twice inside the router (`runs/top-route-time.rst`); its
-detailed route takes about six hours on 8 threads. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: the slice is signed off; the top is not.** The slice, rebuilt from the committed RTL and flow with a strap
+pair at every row end cut by an SRAM keep-out and with slew repair in its routed ECO, ended its whole sign-off run
+with SIGNOFF PASS (layout routed with the flow of commit `b30d374`, ECO, views and GDS with the flow of commit
+`5dd1bff`; `runs/slice-rebuild.rst`). The top's sign-off figures below are from the top routed on the previous
+slice layout (flow of commit `ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL and no longer fits the
+current slice's outline. The top has been rebuilt on the signed-off slice through its global route, which is left
+unrepaired because the router stops or stalls in every repair on it; its detailed route takes about six hours and
+has not been run to the end on this slice (`runs/top-route-time.rst`). Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
@@ -25,20 +24,20 @@ detailed route takes about six hours on 8 threads. Every miss stands in `signoff
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Setup at the slow corner, routed, func / mbist | no violation | slice +10.0 / +10.0 ps (rebuilt slice); top -122.1 / -122.1 ps (previous top, routed, without its ECO) | whole sign-off runs, `runs/slice-rebuild.rst`, `runs/top-rebuild.rst` |
-| Hold at every corner, routed, every mode | no violation | slice +3.8 ps at FF, +15.8 ps at TT, +30.7 ps at SS in every mode (rebuilt slice); previous top -44.6 ps at FF in func and mbist, -12.6 ps at FF in shift (without its ECO) | same |
-| Slice port register skew | at most 41.7 ps | 28.5 ps | rebuilt slice's sign-off run |
-| Clock slew at the typical corner | at most 60 ps | slice 48.2 ps (rebuilt); previous top 79.3 ps | sign-off runs |
-| Slice insertion delay, slow corner | at most 300 ps | 250.4 ps (181.4 to 250.4, mean 216.3 ps) | `scripts/layout_figures.sh` on the previous routed slice; not yet run on the rebuilt one |
-| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 41,344 cells, top 41,804, 207,180 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` |
+| Setup at the slow corner, routed, func / mbist | no violation | slice +9.2 / +9.2 ps; top -122.1 / -122.1 ps (previous top, routed, without its ECO) | whole sign-off runs, `runs/slice-rebuild.rst`, `runs/top-rebuild.rst` |
+| Hold at every corner, routed, every mode | no violation | slice +3.3 ps at FF, +13.8 ps at TT, +18.7 ps at SS in every mode; previous top -44.6 ps at FF in func and mbist, -12.6 ps at FF in shift (without its ECO) | same |
+| Slice port register skew | at most 41.7 ps | 28.8 ps | slice's sign-off run |
+| Clock slew at the typical corner | at most 60 ps | slice 48.0 ps; previous top 79.3 ps | sign-off runs |
+| Slice insertion delay, slow corner | at most 300 ps | 249.8 ps at registers (174.1 to 249.8, mean 207.5 ps), 215.5 ps at SRAMs | `scripts/layout_figures.sh` on the signed-off slice |
+| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,823 cells (signed-off slice); previous layouts: slice 41,344, top 41,804, 207,180 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` |
 | Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
 | Channels between slices | at most 12 um | 10.37 um (both) | `scripts/layout_figures.sh` on the routed top |
-| SLVT share of instances | at most 32% | slice 9.5%, top 10.4% of its own cells, block 9.7% | `scripts/layout_figures.sh` |
-| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | rebuilt slice 1.02% on VDD and 0.95% on VSS (7.15 mV, 63.6 mW; previous slice 0.85%); previous top 1.56% on VDD and 1.85% on VSS (at 363.2 mW) | sign-off runs; the map in `runs/rstore_ir_map.png` is the second pass's |
+| SLVT share of instances | at most 32% | slice 9.0% (signed-off slice); top 10.4% of its own cells, block 9.7% (previous layouts) | `scripts/layout_figures.sh` |
+| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.70 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); previous top 1.56% on VDD and 1.85% on VSS (at 363.2 mW) | sign-off runs; the map in `runs/rstore_ir_map.png` is the second pass's |
 | Idle standard-cell power | 15% of full load | 6.8% (7.05 of 104.0 mW), second pass | `scripts/power_figures.sh` |
 | Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), second pass | `scripts/power_figures.sh` |
 | Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), second pass | `scripts/power_figures.sh` |
-| Sign-off workload power | reported | slice 63.6 mW (93.5 mW before the SRAM clock gates) | rebuilt slice's sign-off run; `runs/power-figures.rst` |
+| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates) | slice's sign-off run; `runs/power-figures.rst` |
 | DRC, LVS, antennas | clean | slice clean; top: 3 routing markers left by the detailed route, DRC and LVS clean on the new GDS stage; no antenna rules in the kit | sign-off runs |
 | Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.0 / 98.63% | slice sign-off run; top `signoff run --only coverage,mutants` after the RTL change |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
@@ -57,21 +56,24 @@ Closed: the specification, the interface and the review table; two Murphi models
 RTL with its SRAM clock gates, reviewed before it was written (findings SG1 to SG5 in the review table); both
 testbenches, coverage and mutants; constraints for `func`, `shift` and `mbist` at both levels; the physical flow from
 synthesis to GDS at both levels, with a restitch stage for the scan chains and an ECO stage that repairs the routed
-database; and the hand-off views (`make handoff`).
+database; the hand-off views (`make handoff`); and the slice's sign-off (SIGNOFF PASS).
 
 Open, each in `signoff/pending`:
 
-- The slice's static drop at two cut row ends (1.02% against 0.9%), fixed in the grid and not yet routed, and one
-  output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist.
-- The whole top. Its detailed route takes about six hours on 8 threads, most of it in passes that wait on a few
-  workers below the ingress pins and at the top of the centre column, where the north band is at its wiring
+- One slice output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist at the slow corner,
+  because its output buffer is fed from the `done_valid` port's own net; the fix is a buffer of its own at the
+  slice's next placement.
+- The whole top. Its detailed route takes about six hours on 8 threads (the flow now gives it 12), most of it in
+  passes that wait on a few workers below the ingress pins and at the top of the centre column, where the north band is at its wiring
   capacity; giving M2 and M3 more room for pin access left the global route without a solution. So the top's
   detailed route needs a working session of its own, and its ECO, final stage and sign-off the next one. On the
   previous routed top without its ECO, setup missed by 122.1 ps (FIFO read data into the centre registers), hold
   by 44.6 ps, port register skew was 47.7 ps against 41.7 ps, the upper levels of the test control trees broke
   the slew limit, and the static drop was 1.56% / 1.85% against 1.5%. The flow now caps placement fanout, buffers
-  the test control trees' long legs, repairs the func global route and builds the stronger grid of
-  `runs/top-grid-ir.rst`; these have not yet been read by sign-off on a routed top.
+  the test control trees' long legs, repairs slew and load as well as timing in the routed ECO and builds the
+  stronger grid of `runs/top-grid-ir.rst`; these have not yet been read by sign-off on a routed top. The repair on
+  the top's global route was taken out, because the router's incremental 3D maze routing stopped (GRT-0183) or
+  stalled in it on the current slice; the unrepaired global route reads -54.2 ps setup and -32.8 ps hold.
 - `make signoff` has not been run in one piece from a clean checkout: with the top's detailed route alone at six
   hours, it does not fit a working session.
 - The hand-off items of the release (workload power figures, IR maps and views of the final databases) wait for the
