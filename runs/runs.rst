@@ -444,3 +444,13 @@ on extracted wires; earlier stages use estimated wires.
      - 
      - 
      - ``top-route-time.rst``
+   * - top on the signed-off slice, global route unrepaired (``5dd1bff``)
+     - top
+     - first pass of the detailed route, stopped
+     - -54.2 ps (func, global route)
+     - 
+     - -32.8 ps (func, global route)
+     - 126 gcells
+     - 38,897 after pass 0
+     - 
+     - ``top-route-time.rst``

@@ -186,3 +186,28 @@ routed ECO repairs slew and load as well as setup and hold on the extracted wire
 was added for the slice (``runs/slice-rebuild.rst``) and serves the top the same way. The top's detailed route
 now writes its markers every second pass, so that the next route shows where its late passes spend their time,
 and runs on 12 threads, since it runs alone after the slice.
+
+Top on the signed-off slice
+---------------------------
+
+The main build's top was then rebuilt from its tree stage on the signed-off slice's views with this flow (tree to
+global route in 45 minutes). Tree stages and global route read:
+
+.. code-block:: text
+
+   worst slack max -43.22          (func, after the tree stages)
+   worst slack min 4.06
+   clock_report: global route, 7330 registers at 450.9 to 518.4 ps (mean 481.3, spread 67.6)
+   clock_report: global route, 561 port registers at 470.6 to 518.4 ps (mean 490.6, spread 47.8)
+   clock_report: global route, worst clock slew 63.7 ps at u_resets.u_core_sync.settle_q[0]$_DFF_P_/CLK
+   worst slack max -54.17
+   worst slack min -32.76
+   global_route: no repair on the global route at this level
+
+The global route left 126 gcells with an overflow of one track, against 1 on the trial slice and 4 for
+``ca4d2c2``: 102 of them in the north band above slice 1 and the west end of the centre column (x = 250 to 400
+um, y = 140 to 150 um), the rest in the south band next to the centre column and above slices 2 and 3. The same
+route on the slice's views before its slew ECO (arcs within 0.03 ps of these) gave the same congestion report,
+and its detailed route, started at low priority beside the other runs, found 38,897 violations in its first pass
+in 45 minutes on 12 threads (33,076 for ``ca4d2c2``, 37,023 for the trial top). That route was stopped with this
+session; it does not fit a session together with the top's ECO and sign-off.
