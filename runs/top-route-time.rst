@@ -205,9 +205,10 @@ global route in 45 minutes). Tree stages and global route read:
    global_route: no repair on the global route at this level
 
 The global route left 126 gcells with an overflow of one track, against 1 on the trial slice and 4 for
-``ca4d2c2``: 102 of them in the north band above slice 1 and the west end of the centre column (x = 250 to 400
-um, y = 140 to 150 um), the rest in the south band next to the centre column and above slices 2 and 3. The same
+``ca4d2c2``: 104 of them in the north band above slice 1 (x = 250 to 400 um, y = 130 to 150 um), 4 at the top of
+the centre column, 13 in the south band beside the centre column and 5 in the north band above slices 2 and 3. The same
 route on the slice's views before its slew ECO (arcs within 0.03 ps of these) gave the same congestion report,
 and its detailed route, started at low priority beside the other runs, found 38,897 violations in its first pass
-in 45 minutes on 12 threads (33,076 for ``ca4d2c2``, 37,023 for the trial top). That route was stopped with this
-session; it does not fit a session together with the top's ECO and sign-off.
+in 45 minutes on 12 threads (33,076 for ``ca4d2c2``, 37,023 for the trial top). That route was started only to
+read its first passes and cannot end within the working session; a whole detailed route does not fit a session
+together with the top's ECO and sign-off.
