@@ -43,7 +43,7 @@ with its figure and cause.
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
 | Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the routed netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
-| Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | rebuilt slice: abstract and models read back; every input arc within 4.3 ps, 162 of 163 outputs within 5 ps, `evt_group` 33.8 ps early at SS behind its output buffer (not yet analysed) | `scripts/view_check.sh` at commit `b30d374` |
+| Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | signed-off slice: abstract and models read back; every input arc within 4.6 ps, 162 of 163 outputs within 5 ps, `evt_group` 33.8 ps early at SS because its output buffer hangs on the `done_valid` port net | `scripts/view_check.sh` at commit `106723d` |
 | Flat timing across the hierarchy | no violation | routed top without its ECO: setup -122.1 ps (the core reset into slice 3 -90.5 ps), hold -44.6 ps at FF in func, -24.4 ps at FF in shift (into slice 0) | `scripts/flat_timing.sh` |
 
 The power figures of the whole block and the top's IR map (`runs/rstore_ir_map.png`) are from the top's second pass,
