@@ -337,13 +337,11 @@ that whole current in at the slice's centre, which is where the top's worst drop
 Open items
 ----------
 
-The block is not signed off. The slice rebuilt from the current RTL and flow passed every sign-off check but its
-static drop (1.02% on VDD against 0.9%, at two row ends next to SRAM keep-outs); the grid fix for it is in the flow
-and has not yet been routed. The previous slice layout signed off. The top's figures below come from the sign-off
-run and the flat timing of the top routed on that previous slice, without its ECO (``runs/top-rebuild.rst``); the
-top has since been rebuilt on the current slice through its clock tree, with fixes for its slew, setup and grid
-misses that sign-off has not yet read (``runs/top-route-time.rst``). The complete sign-off has not yet been run in
-one piece from a clean checkout.
+The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/slice-rebuild.rst``). The top's figures
+below come from the sign-off run and the flat timing of the top routed on the previous slice layout, without its
+ECO (``runs/top-rebuild.rst``); the top has since been rebuilt on the signed-off slice through its global route,
+with fixes for its slew, setup and grid misses that sign-off has not yet read (``runs/top-route-time.rst``). The
+complete sign-off has not yet been run in one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -351,11 +349,12 @@ one piece from a clean checkout.
    * - Item
      - State
    * - slice hold margin
-     - The rebuilt slice's hold slack is 3.8 ps at the fast corner, under the 6 ps that the specification keeps
+     - The signed-off slice's hold slack is 3.3 ps at the fast corner, under the 6 ps that the specification keeps
        inside the slice for flat timing. Flat timing of the previous routed block read +4.2 ps inside each slice.
    * - slice timing model
-     - The rebuilt slice's model gives ``evt_group`` 33.8 ps earlier at the slow corner than its routed netlist;
-       every other port agrees within 5 ps.
+     - The signed-off slice's model gives ``evt_group`` 33.8 ps earlier at the slow corner than its routed
+       netlist, because its output buffer is fed from the ``done_valid`` port's net, whose load the model cannot
+       see; every other port agrees within 5 ps. Keep the load on ``done_valid`` small, or add the difference.
    * - top timing
      - Setup misses by 122.1 ps at the slow corner in ``func`` and ``mbist`` (597 endpoints), from the FIFO SRAMs'
        read data into the centre registers, and by 90.5 ps on the core reset into slice 3 in flat timing. Hold misses
