@@ -212,3 +212,24 @@ and its detailed route, started at low priority beside the other runs, found 38,
 in 45 minutes on 12 threads (33,076 for ``ca4d2c2``, 37,023 for the trial top). That route was started only to
 read its first passes and cannot end within the working session; a whole detailed route does not fit a session
 together with the top's ECO and sign-off.
+
+Its third pass (28 minutes) left 14,281 violations, and its marker report (``5_2_route_drc.rpt-2.rpt``, the first
+that the flow's new report step writes) places them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Markers after pass 2
+   * - north band, x = 350 to 500 um (below the ingress pins, which span about 364 to 472 um)
+     - 10,625
+   * - north band elsewhere
+     - 1,768
+   * - between the bands (centre column and the channels)
+     - 1,275
+   * - south band
+     - 613
+
+Three quarters of the markers sit under the ingress pins, where the 561 ingress wires come down at four tracks
+apart across the north band that carries the group buses out of the centre column, so that is where the cure for
+the route's time must act.
