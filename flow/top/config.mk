@@ -53,7 +53,10 @@ export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The top's own cells fill 13% of its free area. At a target density of 0.62 they packed into strips at the foot
+# of the north band and under the ingress pins, at 50 to 98% and up to 24 pins per um2, where the group buses cross,
+# while the middle of the band stayed empty. The detailed route left three quarters of its violations there.
+export PLACE_DENSITY = 0.35
 # The slices' root gates and their enable cones, back to registers and cells of at most 8 loads, are fixed in rows
 # of 20 um north of the clock root before global placement (flow/top/root_gates.tcl).
 export ROOT_CONE_FANOUT = 8

@@ -30,6 +30,6 @@ source $::env(LEVEL_DIR)/root_gates.tcl
 source $::env(SET_RC_TCL)
 set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
 
-# Place timing driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Place timing and routability driven
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_db $::env(LEVEL_OUT)/3_1_place_gp.odb
