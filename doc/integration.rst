@@ -48,14 +48,14 @@ Floorplan.
 =============  ====================================  ====================================
 Item           ``rstore``                            ``rstore_slice``
 =============  ====================================  ====================================
-die            834.30 x 166.86 um                    183.60 x 123.66 um
-core           832.14 x 164.70 um (1.08 um margins)  181.44 x 121.50 um (1.08 um margins)
+die            835.65 x 167.13 um                    183.33 x 123.93 um
+core           833.49 x 164.97 um (1.08 um margins)  181.17 x 121.77 um (1.08 um margins)
 signal layers  M1 to M7                              M1 to M6
 supply layers  M1, M2, M5 to M9                      M1, M2, M5, M6 (pins on M6)
 =============  ====================================  ====================================
 
 Inside the top the south band is 14.04 um tall and the north band 27.00 um. The west column is 15.34 um wide, the
-two channels between slices 10.37 um each and the centre column 61.56 um.
+two channels between slices 10.21 um each and the centre column 64.26 um.
 
 Every pin of the top sits on the die boundary, on the 0.048 um tracks of its layer, as a 0.024 x 0.192 um shape.
 Pins on the north and south edges are on M5, and pins on the west edge on M4. The east edge has no pins. The pins are

@@ -1,0 +1,90 @@
+Top: placement density and the detailed route
+=============================================
+
+The top's detailed route on the signed-off slice left 14,281 violations after its third pass, three quarters of
+them in the north band between x = 350 and 500 um (``top-route-time.rst``). This record finds the cause in the
+placement, changes the top's global placement, and routes the rebuilt top.
+
+Cause
+-----
+
+Cell area and pins of the routed top's global-route database, counted in 10 by 4 um bins over the centre of the
+north band (standard cells only, bins that overlap a slice or SRAM counted against their whole area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows (y, um)
+     - Cell area of the bin
+     - Pins per um\ :sup:`2`
+   * - 159 to 167, below the ingress pins (x = 370 to 470 um)
+     - 30 to 98%
+     - 8 to 24
+   * - 147 to 159, middle of the band
+     - 0 to 61%, most bins below 25%
+     - 0 to 16
+   * - 139 to 147, foot of the band above the slices and the centre column
+     - 26 to 85%
+     - 5 to 18
+
+The placer's own summary gave the reason. The top's movable cells take 4,770 um\ :sup:`2` of 37,905 um\
+:sup:`2` of free area (13%), and its report suggests a target density of 0.25 for half the free space. At the
+flow's target density of 0.62, cells gather at 62% wherever their nets pull them: the ingress registers and their
+port buffers in a strip under the 561 ingress pins, the band registers in a strip at the slices' north edges. Both
+strips lie across the path of the group buses, which leave the centre column along the band, so the router has
+to find pin access for 15 to 24 pins per um\ :sup:`2` in the tracks that carry the through wires. The global
+route's capacity model does not see this, which is why its overflow (126 gcells of one track) was small while the
+detailed route's markers were not.
+
+Fix
+---
+
+The top's global placement now runs at a target density of 0.35 and routability driven, which raises the area of
+cells in bins whose wiring estimate is above capacity (``flow/top/config.mk``, ``flow/top/global_place.tcl``,
+commit ``798ee1d``). The slice keeps its own placement settings. The top was rebuilt in the main build from
+global placement to global route on the signed-off slice's views (12:25 to 12:56, 4 threads). The placer ran 21
+routability iterations without reaching its target and kept its least congested state (weighted congestion 1.142,
+cell area inflated by 8.9%); the wire length estimate rose from 654 to 670 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Density 0.62 (``5dd1bff``)
+     - Density 0.35, routability driven
+   * - Cell area in the bins above (highest)
+     - 98%
+     - 43%
+   * - Pins per um\ :sup:`2` in the bins above (highest)
+     - 24.3
+     - 10.7
+   * - Setup after the tree stages (func)
+     - -43.2 ps
+     - +9.1 ps
+   * - Hold after the tree stages (func)
+     - +4.1 ps
+     - +4.1 ps
+   * - Global route, unrepaired setup / hold (func)
+     - -54.2 / -32.8 ps
+     - -15.2 / -16.4 ps
+   * - Global route, gcells over capacity
+     - 126 (104 above slice 1)
+     - 23 (none between x = 350 and 500 um)
+   * - Global route, port registers
+     - 470.6 to 518.4 ps (spread 47.8)
+     - 476.0 to 513.2 ps (spread 37.2)
+   * - Global route, all top registers
+     - 450.9 to 518.4 ps (spread 67.6)
+     - 451.6 to 566.7 ps (spread 115.2)
+   * - Global route, run time
+     - 32 min
+     - 11 min
+   * - Detailed route, pass 0
+     - 38,897 in 45 min (machine shared)
+     - 25,670 in 27 min
+
+The spread of the top's registers on the global route grew: the tree's delay buffers bring the early leaves up to
+464 ps, and the latest leaves now reach 553 ps, since the cells of a leaf lie further apart. That spread is within
+the clock period and shows as hold work for the routed ECO.
+
+The placement picture ``runs/rstore_place.png`` (placement density over the outline) is from this rebuild.
