@@ -88,3 +88,26 @@ The spread of the top's registers on the global route grew: the tree's delay buf
 the clock period and shows as hold work for the routed ECO.
 
 The placement picture ``runs/rstore_place.png`` (placement density over the outline) is from this rebuild.
+
+Repair on the global route
+--------------------------
+
+The top's global route is left unrepaired because every repair on the previous placement stopped or stalled in
+the router's incremental 3D maze routing (``top-route-time.rst``). The same func stage was run once more on the
+rebuilt top with the repair switched on (``GRT_REPAIR=1``, 3 threads, in a build folder of its own, beside the
+detailed route below). It finished in 23 minutes without a router error:
+
+.. code-block:: text
+
+   worst slack max -15.15          (before repair)
+   worst slack min -16.35
+   [INFO RSZ-0038] Inserted 26 buffers in 23 nets.
+   [INFO RSZ-0040] Inserted 53 buffers.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 162 hold buffers.
+   worst slack max 6.38            (after the incremental route of the repaired nets)
+   worst slack min 1.06
+
+The fault depends on the route's data, as noted before, and this placement does not reach it. The flow keeps the
+repair off for now, because the detailed route below was started from the unrepaired global route; the next
+rebuild of the top can switch it on and leave less work to the routed ECO.
