@@ -454,3 +454,13 @@ on extracted wires; earlier stages use estimated wires.
      - 38,897 after pass 0
      - 
      - ``top-route-time.rst``
+   * - top on the signed-off slice, placement density 0.35, routability driven (``798ee1d``)
+     - top
+     - detailed route, 22 passes in 3 h 05 min
+     - +9.1 ps after the tree stages, -15.2 ps on the global route (func, unrepaired)
+     - 
+     - -16.4 ps (func, global route, unrepaired)
+     - 23 gcells
+     - 0
+     - 
+     - ``top-density.rst``

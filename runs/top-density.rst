@@ -111,3 +111,46 @@ detailed route below). It finished in 23 minutes without a router error:
 The fault depends on the route's data, as noted before, and this placement does not reach it. The flow keeps the
 repair off for now, because the detailed route below was started from the unrepaired global route; the next
 rebuild of the top can switch it on and leave less work to the routed ECO.
+
+Detailed route
+--------------
+
+The detailed route of the rebuilt top (12 threads, alone on the machine apart from a CI run) ended with no
+violation after 22 passes, in 3 h 05 min with pin access (12:57 to 15:59), against 6 h 14 min on 8 threads for
+``ca4d2c2``:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 22nd guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:11:23, elapsed time = 02:58:30, memory = 8721.87 (MB), peak = 12621.87 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Elapsed
+     - Violations after (this route)
+     - Violations after (``ca4d2c2``)
+   * - 0
+     - 27 min
+     - 25,670
+     - 33,076
+   * - 1 and 2
+     - 48 min
+     - 3,773
+     - 8,544
+   * - 3 to 11
+     - 37 min
+     - 45
+     - 398
+   * - 12 to 22
+     - 1 h 06 min
+     - 0
+     - 24 after pass 18, 3 after pass 64
+
+From pass 4 on, each pass waits on one worker again, and pass 12 alone took 36 minutes. Its report
+(``5_2_route_drc.rpt-12.rpt``) puts all 17 of its markers within 1.5 um of the north-east corner of the west
+FIFO stack's top SRAM (x = 400.5 to 401.8 um, y = 138 to 144 um), where the read data of the FIFO SRAMs leaves
+the centre column between that corner and the top's M5 straps over the stack, and turns into the north band.
+That corner is the place to look if the top's route time is to come down further.

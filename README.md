@@ -11,12 +11,11 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 **Status: the slice is signed off; the top is not.** The slice, rebuilt from the committed RTL and flow with a strap
 pair at every row end cut by an SRAM keep-out and with slew repair in its routed ECO, ended its whole sign-off run
 with SIGNOFF PASS (layout routed with the flow of commit `b30d374`, ECO, views and GDS with the flow of commit
-`5dd1bff`; `runs/slice-rebuild.rst`). The top's sign-off figures below are from the top routed on the previous
-slice layout (flow of commit `ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL and no longer fits the
-current slice's outline. The top has been rebuilt on the signed-off slice through its global route, which is left
-unrepaired because the router stops or stalls in every repair on it; its detailed route takes about six hours and
-has not been run to the end on this slice (`runs/top-route-time.rst`). Every miss stands in `signoff/pending`
-with its figure and cause.
+`5dd1bff`; `runs/slice-rebuild.rst`). The top has been rebuilt on the signed-off slice with the flow of commit
+`798ee1d` and routed with no violation (`runs/top-density.rst`); its routed ECO, final stage and sign-off run have
+not yet run to the end. The top's sign-off figures below are therefore still those of the top routed on the
+previous slice layout (flow of commit `ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -38,7 +37,7 @@ with its figure and cause.
 | Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), second pass | `scripts/power_figures.sh` |
 | Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), second pass | `scripts/power_figures.sh` |
 | Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates) | slice's sign-off run; `runs/power-figures.rst` |
-| DRC, LVS, antennas | clean | slice clean; top: 3 routing markers left by the detailed route, DRC and LVS clean on the new GDS stage; no antenna rules in the kit | sign-off runs |
+| DRC, LVS, antennas | clean | slice clean; previous top: 3 routing markers left by the detailed route, DRC and LVS clean on the new GDS stage; the top routed on the signed-off slice has no router violation (sign-off not yet run); no antenna rules in the kit | sign-off runs, `runs/top-density.rst` |
 | Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.0 / 98.63% | slice sign-off run; top `signoff run --only coverage,mutants` after the RTL change |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
 | Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the routed netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
@@ -63,19 +62,21 @@ Open, each in `signoff/pending`:
 - One slice output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist at the slow corner,
   because its output buffer is fed from the `done_valid` port's own net; the fix is a buffer of its own at the
   slice's next placement.
-- The whole top. Its detailed route takes about six hours on 8 threads (the flow now gives it 12), most of it in
-  passes that wait on a few workers below the ingress pins and at the top of the centre column, where the north band is at its wiring
-  capacity; giving M2 and M3 more room for pin access left the global route without a solution. So the top's
-  detailed route needs a working session of its own, and its ECO, final stage and sign-off the next one. On the
-  previous routed top without its ECO, setup missed by 122.1 ps (FIFO read data into the centre registers), hold
-  by 44.6 ps, port register skew was 47.7 ps against 41.7 ps, the upper levels of the test control trees broke
-  the slew limit, and the static drop was 1.56% / 1.85% against 1.5%. The flow now caps placement fanout, buffers
-  the test control trees' long legs, repairs slew and load as well as timing in the routed ECO and builds the
-  stronger grid of `runs/top-grid-ir.rst`; these have not yet been read by sign-off on a routed top. The repair on
-  the top's global route was taken out, because the router's incremental 3D maze routing stopped (GRT-0183) or
-  stalled in it on the current slice; the unrepaired global route reads -54.2 ps setup and -32.8 ps hold.
-- `make signoff` has not been run in one piece from a clean checkout: with the top's detailed route alone at six
-  hours, it does not fit a working session.
+- The whole top. Its cells are now placed at a target density of 0.35 and routability driven, which took them out
+  of the packed strips under the ingress pins and at the foot of the north band. Rebuilt on the signed-off slice,
+  its detailed route ended with no violation in 3 h 05 min on 12 threads, against 6 h 14 min before
+  (`runs/top-density.rst`). Its routed ECO (setup, hold, slew and load on the extracted wires, mode by mode),
+  final stage and sign-off run are the next work; the routed top read -53.9 ps setup and -20.6 ps hold in mbist
+  before its ECO. On the previous routed top without its ECO, setup missed by 122.1 ps (FIFO read data into the
+  centre registers), hold by 44.6 ps, port register skew was 47.7 ps against 41.7 ps, the upper levels of the
+  test control trees broke the slew limit, and the static drop was 1.56% / 1.85% against 1.5%. The flow now caps
+  placement fanout, buffers the test control trees' long legs, repairs slew and load as well as timing in the
+  routed ECO and builds the stronger grid of `runs/top-grid-ir.rst`; these have not yet been read by sign-off on
+  a routed top. The repair on the top's global route is off, because the router's incremental 3D maze routing
+  stopped (GRT-0183) or stalled in it on the previous placement; on the new placement it ran without error in a
+  trial and can be switched on at the next rebuild.
+- `make signoff` has not been run in one piece from a clean checkout. Both levels' flows together, with the
+  top's ECO and the sign-off runs, still take longer than a working session.
 - The hand-off items of the release (workload power figures, IR maps and views of the final databases) wait for the
   routed top.
 
