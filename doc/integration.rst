@@ -339,9 +339,9 @@ Open items
 
 The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/slice-rebuild.rst``). The top's figures
 below come from the sign-off run and the flat timing of the top routed on the previous slice layout, without its
-ECO (``runs/top-rebuild.rst``); the top has since been rebuilt on the signed-off slice through its global route,
-with fixes for its slew, setup and grid misses that sign-off has not yet read (``runs/top-route-time.rst``). The
-complete sign-off has not yet been run in one piece from a clean checkout.
+ECO (``runs/top-rebuild.rst``); the top has since been rebuilt on the signed-off slice and routed, with fixes for
+its slew, setup and grid misses that sign-off has not yet read (``runs/top-route-time.rst``,
+``runs/top-density.rst``). The complete sign-off has not yet been run in one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -368,5 +368,5 @@ complete sign-off has not yet been run in one piece from a clean checkout.
    * - top IR drop
      - 1.56% on VDD and 1.85% on VSS against 1.5%, at 363.2 mW of sign-off workload power.
    * - top routing
-     - Three routing markers remain at the slices' edges next to the centre column, and the detailed route of the
-       top takes over six hours on 8 threads.
+     - Three routing markers remained at the slices' edges next to the centre column on the previous routed top.
+       The top rebuilt on the signed-off slice routes with no violation in about three hours on 12 threads.

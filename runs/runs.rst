@@ -464,3 +464,13 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 
      - ``top-density.rst``
+   * - the same top, routed ECO in mbist, then shift (``798ee1d``)
+     - top
+     - mbist ECO, its incremental route clean in 1 h 12 min; shift ECO stopped in its route
+     - -53.9 ps routed (mbist), +2.5 ps after repair (estimate on the touched nets)
+     - 
+     - -20.6 ps routed (mbist), +2.1 ps after repair; shift -62.2 ps before its repair
+     - 
+     - 0
+     - 
+     - ``top-density.rst``

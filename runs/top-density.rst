@@ -154,3 +154,35 @@ From pass 4 on, each pass waits on one worker again, and pass 12 alone took 36 m
 FIFO stack's top SRAM (x = 400.5 to 401.8 um, y = 138 to 144 um), where the read data of the FIFO SRAMs leaves
 the centre column between that corner and the top's M5 straps over the stack, and turns into the north band.
 That corner is the place to look if the top's route time is to come down further.
+
+The routed picture ``runs/rstore_route.png`` is drawn from this route's database (``5_2_route.odb``, before the
+ECO) by ``flow/top/image.tcl``.
+
+Routed ECO
+----------
+
+The ECO stage then ran on this route, mode by mode, 8 threads each.
+
+mbist (17:25, ``5_3_eco_mbist.odb``). On its own extraction the routed top read -53.9 ps setup and -20.6 ps hold.
+Five passes of threshold swaps kept 153 of 257 and brought setup to +2.0 ps; ``repair_design`` resized 13 cells
+and added 26 buffers at 68 slew violations, and hold repair added 45 buffers at 56 endpoints, which left +2.5 /
++2.1 ps on the estimate of the touched nets. The incremental route of the 161 touched nets took 1 h 12 min and
+ended clean:
+
+.. code-block:: text
+
+   eco: 153 cells swapped in flavour, 13 resized, 71 added, 161 nets to route
+   worst slack max 2.54
+   worst slack min 2.06
+   [INFO DRT-0199]   Number of violations = 959.     (pass 0, 28 min)
+   [INFO DRT-0199]   Number of violations = 71.      (pass 1, 26 min)
+   [INFO DRT-0199]   Number of violations = 0.       (pass 5)
+   eco: 161 nets routed again, 0 routing violations
+
+On ``ca4d2c2`` the same stage's route left 1,313 and 200 violations after its first two passes and did not
+finish.
+
+shift (stopped). On the extraction of the mbist ECO's database, shift read -62.2 ps hold. Repair added 3 slew
+buffers and 102 hold buffers at 126 endpoints (+2.0 ps on the estimate) and 213 nets were handed to the
+incremental route, which was stopped in its pin access at the end of the working session, since its two full
+passes alone take about an hour. The func ECO, the final stage and the sign-off run of this top are the next work.

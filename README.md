@@ -12,8 +12,8 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 pair at every row end cut by an SRAM keep-out and with slew repair in its routed ECO, ended its whole sign-off run
 with SIGNOFF PASS (layout routed with the flow of commit `b30d374`, ECO, views and GDS with the flow of commit
 `5dd1bff`; `runs/slice-rebuild.rst`). The top has been rebuilt on the signed-off slice with the flow of commit
-`798ee1d` and routed with no violation (`runs/top-density.rst`); its routed ECO, final stage and sign-off run have
-not yet run to the end. The top's sign-off figures below are therefore still those of the top routed on the
+`798ee1d` and routed with no violation, and its routed ECO ended clean in mbist (`runs/top-density.rst`); its
+shift and func ECO, final stage and sign-off run have not yet run. The top's sign-off figures below are therefore still those of the top routed on the
 previous slice layout (flow of commit `ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL. Every miss
 stands in `signoff/pending` with its figure and cause.
 
@@ -65,9 +65,9 @@ Open, each in `signoff/pending`:
 - The whole top. Its cells are now placed at a target density of 0.35 and routability driven, which took them out
   of the packed strips under the ingress pins and at the foot of the north band. Rebuilt on the signed-off slice,
   its detailed route ended with no violation in 3 h 05 min on 12 threads, against 6 h 14 min before
-  (`runs/top-density.rst`). Its routed ECO (setup, hold, slew and load on the extracted wires, mode by mode),
-  final stage and sign-off run are the next work; the routed top read -53.9 ps setup and -20.6 ps hold in mbist
-  before its ECO. On the previous routed top without its ECO, setup missed by 122.1 ps (FIFO read data into the
+  (`runs/top-density.rst`). The routed top read -53.9 ps setup and -20.6 ps hold in mbist; its routed ECO
+  (setup, hold, slew and load on the extracted wires, mode by mode) repaired mbist and rerouted its 161 nets with
+  no violation in 1 h 12 min. The shift and func ECO, the final stage and the sign-off run are the next work. On the previous routed top without its ECO, setup missed by 122.1 ps (FIFO read data into the
   centre registers), hold by 44.6 ps, port register skew was 47.7 ps against 41.7 ps, the upper levels of the
   test control trees broke the slew limit, and the static drop was 1.56% / 1.85% against 1.5%. The flow now caps
   placement fanout, buffers the test control trees' long legs, repairs slew and load as well as timing in the
