@@ -152,19 +152,19 @@ eco-top: $(TOP_OUT)/5_eco.odb
 $(TOP_OUT)/5_3_eco_mbist.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_2_route.odb \
 	  LOG_NAME=5_3_eco_mbist_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(ROUTE_THREADS) \
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
 	  ECO_FROM=5_2_route.odb ECO_TO=5_3_eco_mbist.odb LOG_NAME=5_3_eco_mbist
 
 $(TOP_OUT)/5_4_eco_shift.odb: $(TOP_OUT)/5_3_eco_mbist.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_3_eco_mbist.odb \
 	  LOG_NAME=5_4_eco_shift_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=shift FLOW_THREADS=$(ROUTE_THREADS) \
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=shift FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
 	  ECO_FROM=5_3_eco_mbist.odb ECO_TO=5_4_eco_shift.odb LOG_NAME=5_4_eco_shift
 
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_4_eco_shift.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_4_eco_shift.odb \
 	  LOG_NAME=5_5_eco_func_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(ROUTE_THREADS) \
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
 	  ECO_FROM=5_4_eco_shift.odb ECO_TO=5_eco.odb LOG_NAME=5_5_eco_func
 
 # Top fill, final database and GDS with the slices' layout
