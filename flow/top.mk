@@ -149,7 +149,7 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb flow/scripts/detail_route.tcl
 .PHONY: eco-top
 eco-top: $(TOP_OUT)/5_eco.odb
 
-$(TOP_OUT)/5_3_eco_mbist.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl
+$(TOP_OUT)/5_3_eco_mbist.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_2_route.odb \
 	  LOG_NAME=5_3_eco_mbist_extract
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
@@ -170,7 +170,7 @@ $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_4_eco_shift.odb
 # Top fill, final database and GDS with the slices' layout
 final-top: $(TOP_OUT)/final.gds
 
-$(TOP_OUT)/final.odb: $(TOP_OUT)/5_eco.odb flow/scripts/finish.tcl
+$(TOP_OUT)/final.odb: $(TOP_OUT)/5_eco.odb flow/scripts/finish.tcl flow/scripts/parasitics.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=finish LOG_NAME=6_finish
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.odb $(SLICE_OUT)/final.gds flow/scripts/gds.sh

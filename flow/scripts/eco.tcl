@@ -2,7 +2,9 @@
 
 source $::env(FLOW_DIR)/scripts/read_corners.tcl
 source $::env(FLOW_DIR)/scripts/level_checks.tcl
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
 read_db $::env(LEVEL_OUT)/$::env(ECO_FROM)
+rename_instance_nets
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -13,6 +15,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 read_spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
+check_annotation
 report_worst_slack -max
 report_worst_slack -min
 

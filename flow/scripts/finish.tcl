@@ -9,18 +9,9 @@ global_connect
 check_placement -verbose
 
 # Rename nets that share an instance's name
-# The trunk and test control scripts name a buffer and the net that it drives alike. Such a net lost its parasitics
-# in sign-off's reading of the SPEF, and Verilator refuses the netlist.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from instances"
+# Verilator also refuses a netlist with such names.
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
+rename_instance_nets
 
 # Write the final database, its DEF and netlists
 # The LVS netlist keeps the fill and tap cells; the timing netlist leaves them out.
