@@ -305,6 +305,20 @@ foreach {workload scope saif} [setting POWER_RUNS] {
     comb_internal comb_switching comb_leakage combinational \
     clock_internal clock_switching clock_leakage clock
   set stdcell [expr {$total + $sram_input_power + $port_power}]
+
+  # Check the power groups
+  # On some runs this OpenROAD build returns figures such as 8.4e17 mW or -3.0e34 mW for the sequential and clock
+  # groups of a database that other runs measure at 21.9 mW, so each figure must be finite, not negative, and the
+  # same when computed again.
+  set again [lindex [sta::design_power [sta::cmd_scene]] 3]
+  foreach value [list $total $sequential $combinational $clock $again] {
+    if {![string is double -strict $value] || $value < 0 || $value > 1e3} {
+      error "power_figures: $workload $scope gives a power group of $value W"
+    }
+  }
+  if {abs($again - $total) > 1e-3 * $total} {
+    error "power_figures: $workload $scope gives $total W and then $again W"
+  }
   puts $report [format "power\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f\t%.6f\t%.2f\t%.6f\t%.6f" $workload $scope \
     [expr {1e3 * $stdcell}] [expr {1e3 * $sequential}] [expr {1e3 * $combinational}] [expr {1e3 * $clock}] \
     [expr {1e3 * $total_leakage}] $share [expr {1e3 * $sram_input_power}] [expr {1e3 * $port_power}]]
