@@ -332,16 +332,16 @@ well above the peak. The script counts each SRAM at its access figure times the 
 Several of these figures are estimates. The kit's SRAM views exist only at the typical corner, so the SRAMs' power,
 and their timing at the slow and fast corners, come from typical data. The top's figures see each slice through its
 abstract and timing views. The top's sign-off run counts each slice at the power of the slice's own run and puts
-that whole current in at the slice's centre, which is where the top's worst drop lies (21.7 mV at ``u_slice1``).
+that whole current in at the slice's centre. On the final top the worst drop is 11.2 mV on VDD at a FIFO SRAM's write
+clock gate in the centre column.
 
 Open items
 ----------
 
-The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/slice-rebuild.rst``). The top's figures
-below come from the sign-off run and the flat timing of the top routed on the previous slice layout, without its
-ECO (``runs/top-rebuild.rst``); the top has since been rebuilt on the signed-off slice and routed, with fixes for
-its slew, setup and grid misses that sign-off has not yet read (``runs/top-route-time.rst``,
-``runs/top-density.rst``). The complete sign-off has not yet been run in one piece from a clean checkout.
+The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/slice-rebuild.rst``). The top, rebuilt on
+that slice, is routed with no violation, has been through its routed ECO, and its whole sign-off run passed DRC, LVS,
+routing, port register skew, power and every function check (``runs/top-signoff.rst``). The complete sign-off has
+not yet been run in one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -350,23 +350,22 @@ its slew, setup and grid misses that sign-off has not yet read (``runs/top-route
      - State
    * - slice hold margin
      - The signed-off slice's hold slack is 3.3 ps at the fast corner, under the 6 ps that the specification keeps
-       inside the slice for flat timing. Flat timing of the previous routed block read +4.2 ps inside each slice.
+       inside the slice for flat timing.
    * - slice timing model
      - The signed-off slice's model gives ``evt_group`` 33.8 ps earlier at the slow corner than its routed
        netlist, because its output buffer is fed from the ``done_valid`` port's net, whose load the model cannot
        see; every other port agrees within 5 ps. Keep the load on ``done_valid`` small, or add the difference.
    * - top timing
-     - Setup misses by 122.1 ps at the slow corner in ``func`` and ``mbist`` (597 endpoints), from the FIFO SRAMs'
-       read data into the centre registers, and by 90.5 ps on the core reset into slice 3 in flat timing. Hold misses
-       by 44.6 ps at the fast corner in ``func`` and ``mbist`` and by 24.4 ps in ``shift`` (into slice 0).
+     - Setup misses by 8.3 ps at the slow corner in ``func`` and ``mbist`` at one endpoint (an ingress register into a FIFO
+       SRAM's write data), and hold by 1.0 ps at the fast corner (1.1 ps in ``shift``), one endpoint each. Flat
+       timing reads -14.2 ps setup inside the top and -3.5 ps hold from band registers into slices 0, 1 and 3.
    * - top clocks
-     - The port register skew is 47.7 ps against 41.7 ps at the slow corner (88 of 1,082 port registers), and the
-       clock slew 79.3 ps against 60 ps at the typical corner at 67 pins.
+     - The clock slew is 155.3 ps against 60 ps at the typical corner at 35 AXI register clock pins, which a copy of
+       the ``axi_clk`` clock mux drives without a tree. Port register skew is within its limit (39.8 ps for ``clk``
+       against 41.7 ps).
    * - top electrical rules
-     - 530 pins are over the slew limit at the slow corner in every mode, worst 4.32 ns, on the upper levels of the
-       ``test_mode`` and ``scan_en`` buffer trees, which span the block from one root buffer.
+     - 64 pins are over the slew limit at the slow corner in every mode, worst 1.76 ns at the ``test_mode`` select of
+       the clock muxes, which one unbuffered net reaches across the block. Every mode holds that net constant.
    * - top IR drop
-     - 1.56% on VDD and 1.85% on VSS against 1.5%, at 363.2 mW of sign-off workload power.
-   * - top routing
-     - Three routing markers remained at the slices' edges next to the centre column on the previous routed top.
-       The top rebuilt on the signed-off slice routes with no violation in about three hours on 12 threads.
+     - 1.60% on VDD against 1.5%, at a FIFO SRAM's write clock gate in the centre column; VSS 1.49%. Sign-off
+       workload power 363.5 mW.

@@ -444,9 +444,9 @@ limit of the slice partition (52,000 planned cells) covers this count with margi
 function. The top, with the slices as black boxes, maps to 25,565 cells, against a limit of 42,000 (1.5 times its planned 28,000); its own estimate of 14,000 instances was low for the same reasons, and the north band's 2,500 pipeline flops and the assembler's line buffer take most of it.
 
 As placed and routed, with scan flops, clock trees, port buffers, tie cells and hold buffers and without taps and
-fillers, the slice holds 41,344 cells and its 9 SRAMs (the routed slice built from the flow of commit ``f4af574``,
-``scripts/layout_figures.sh``) and the top 44,510 cells and its 9 SRAMs (its second pass), so the block holds about
-209,900 cells and 45 SRAMs
+fillers, the signed-off slice holds 40,823 cells and its 9 SRAMs (layout routed with the flow of commit ``b30d374``)
+and the final top 43,036 cells and its 9 SRAMs (ECO with the flow of commit ``90823a9``), so the block holds 206,328
+cells and 45 SRAMs (``scripts/layout_figures.sh`` on the final databases)
 against the first estimate of about 118,000 instances. Most of the difference is the slice's: eight lanes, which the
 throughput needs, and the 64-entry parked table with its oldest-first pick, placed four times. Nothing was padded or
 cut to reach either figure.

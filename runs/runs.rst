@@ -474,3 +474,33 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 
      - ``top-density.rst``
+   * - the same top, routed ECO in shift and func, 12 threads (``860056a``)
+     - top
+     - shift and func ECO, each incremental route clean in 45 min
+     - func -49.2 ps routed, +2.3 ps after repair (estimate on the touched nets)
+     - 
+     - shift -62.2 ps routed, +2.0 ps after repair; func +2.1 ps
+     - 
+     - 0
+     - 
+     - ``top-density.rst``
+   * - the same top, whole sign-off run on its final database (ECO with the flow of ``860056a``)
+     - top
+     - sign-off, SIGNOFF FAIL on ir, slack, clocks, electrical
+     - -73.2 / -73.2 ps
+     - -7.54 ns (func)
+     - -4.5 ps (func), -7.3 ps (shift)
+     - 
+     - DRC, LVS and routing clean
+     - 206,358 cells in the block, 43,066 in the top
+     - ``top-signoff.rst``
+   * - the same top, routed ECO again with complete parasitics, layout checks of sign-off (``ed47d0c``)
+     - top
+     - sign-off ``--only`` 21 layout checks, open on ir, slack, clocks, electrical
+     - -8.3 / -8.3 ps, one endpoint
+     - -8.3 ps (func)
+     - -1.0 ps (func), -1.1 ps (shift), one endpoint each
+     - 
+     - LVS and routing clean; DRC not run
+     - 206,328 cells in the block, 43,036 in the top
+     - ``top-signoff.rst``

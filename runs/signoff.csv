@@ -6,19 +6,19 @@ rstore,bench_partial_end_ns,4315
 rstore,bench_partial_start_ns,2500
 rstore,bench_workload_end_ns,3378
 rstore,bench_workload_start_ns,2289
-rstore,cell_area_um2,6112.29
+rstore,cell_area_um2,6060.75
 rstore,core_area_um2,137501
 rstore,die_area_um2,139662
 rstore,excepted_endpoints,344
 rstore,exceptions,11
-rstore,hold_slack_ns,-0.111929
+rstore,hold_slack_ns,-0.007283
 rstore,max_delays_ns,2.8333
 rstore,period_ns,0.8333
-rstore,power_mw,485.298
-rstore,setup_slack_ns,-0.421743
-rstore,synth_cells,25614
-rstore,timed_endpoints,52275
-rstore,wire_length_um,841222
+rstore,power_mw,363.484
+rstore,setup_slack_ns,-0.073241
+rstore,synth_cells,25846
+rstore,timed_endpoints,56824
+rstore,wire_length_um,860547
 rstore_slice,bench_group_latency_cycles,9
 rstore_slice,cell_area_um2,5754.24
 rstore_slice,core_area_um2,22061.1

@@ -182,7 +182,33 @@ ended clean:
 On ``ca4d2c2`` the same stage's route left 1,313 and 200 violations after its first two passes and did not
 finish.
 
-shift (stopped). On the extraction of the mbist ECO's database, shift read -62.2 ps hold. Repair added 3 slew
-buffers and 102 hold buffers at 126 endpoints (+2.0 ps on the estimate) and 213 nets were handed to the
-incremental route, which was stopped in its pin access at the end of the working session, since its two full
-passes alone take about an hour. The func ECO, the final stage and the sign-off run of this top are the next work.
+shift (18:17 to 19:02, ``5_4_eco_shift.odb``). The shift ECO was started again from the mbist ECO's database in the
+next session, with the incremental route on 12 threads (commit ``860056a``; the mbist run above had 8). On the
+extraction of the mbist ECO's database, shift read -62.2 ps hold. Repair added 3 slew buffers and 102 hold buffers at
+126 endpoints (+2.0 ps on the estimate), and the incremental route of the 213 touched nets ended clean:
+
+.. code-block:: text
+
+   eco: 0 cells swapped in flavour, 0 resized, 105 added, 213 nets to route
+   worst slack min 2.03
+   [INFO DRT-0199]   Number of violations = 348.     (pass 0, 17.6 min)
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 213 nets routed again, 0 routing violations
+
+func (19:02 to 19:47, ``5_eco.odb``). On the shift ECO's extraction func read -49.2 ps setup and +2.1 ps hold.
+Three passes of threshold swaps kept 25 and brought setup to +1.75 ps, one pin swap gave +2.27 ps, and 3 buffers
+went in at 42 slew violations. The first pass of the route over its 12 nets left 277 markers (17.5 min), the
+next left 2, and the fourth ended with none:
+
+.. code-block:: text
+
+   eco: 25 cells swapped in flavour, 0 resized, 3 added, 12 nets to route
+   worst slack max 2.27
+   worst slack min 2.09
+   eco: 12 nets routed again, 0 routing violations
+
+The first pass took 17.5 to 17.6 minutes on 12 threads with 213 touched nets as with 12 (3 h 17 min of processor
+time each), so its time is set by the die rather than by the ECO; on 8 threads the mbist run's first pass took 28
+minutes.

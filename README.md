@@ -11,10 +11,15 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 **Status: the slice is signed off; the top is not.** The slice, rebuilt from the committed RTL and flow with a strap
 pair at every row end cut by an SRAM keep-out and with slew repair in its routed ECO, ended its whole sign-off run
 with SIGNOFF PASS (layout routed with the flow of commit `b30d374`, ECO, views and GDS with the flow of commit
-`5dd1bff`; `runs/slice-rebuild.rst`). The top has been rebuilt on the signed-off slice with the flow of commit
-`798ee1d` and routed with no violation, and its routed ECO ended clean in mbist (`runs/top-density.rst`); its
-shift and func ECO, final stage and sign-off run have not yet run. The top's sign-off figures below are therefore still those of the top routed on the
-previous slice layout (flow of commit `ca4d2c2`, run at commit `71fa718`), which ended SIGNOFF FAIL. Every miss
+`5dd1bff`; `runs/slice-rebuild.rst`). The top, rebuilt on the signed-off slice with the flow of commit `798ee1d`,
+routed with no violation and taken through its routed ECO, final stage and GDS, ended its whole sign-off run with
+SIGNOFF FAIL on four checks, with 25 passed (`runs/top-signoff.rst`): setup and hold, pin slew, the slew of one copied
+AXI clock net, and the VDD drop. DRC, LVS, routing, port register skew, power and every function check passed. The
+timing misses came from the routed ECO, which read its parasitics without the trunk and test control nets; that is
+fixed, and the ECO has been run again (setup -8.3 ps and hold -1.1 ps, one endpoint each, in a sign-off run of
+the layout checks). The pin slew misses stay, because the ECO's slew repair judges nets without their wires. The
+top's figures below come from that final database (placed and routed with the flow of
+commit `798ee1d`, ECO with the flow of commit `90823a9`) unless a row names the first ECO's whole run. Every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -23,30 +28,29 @@ stands in `signoff/pending` with its figure and cause.
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Setup at the slow corner, routed, func / mbist | no violation | slice +9.2 / +9.2 ps; top -122.1 / -122.1 ps (previous top, routed, without its ECO) | whole sign-off runs, `runs/slice-rebuild.rst`, `runs/top-rebuild.rst` |
-| Hold at every corner, routed, every mode | no violation | slice +3.3 ps at FF, +13.8 ps at TT, +18.7 ps at SS in every mode; previous top -44.6 ps at FF in func and mbist, -12.6 ps at FF in shift (without its ECO) | same |
-| Slice port register skew | at most 41.7 ps | 28.8 ps | slice's sign-off run |
-| Clock slew at the typical corner | at most 60 ps | slice 48.0 ps; previous top 79.3 ps | sign-off runs |
+| Setup at the slow corner, routed, func / mbist | no violation | slice +9.2 / +9.2 ps; top -8.3 / -8.3 ps at one endpoint (-73.2 ps before the ECO's parasitics were fixed) | slice's whole sign-off run (`runs/slice-rebuild.rst`); top's sign-off run of its layout checks (`runs/top-signoff.rst`) |
+| Hold at every corner, routed, every mode | no violation | slice +3.3 ps at FF, +13.8 ps at TT, +18.7 ps at SS in every mode; top -1.0 ps at FF in func and mbist, -1.1 ps in shift, one endpoint each | same |
+| Port register skew, slow corner | at most 41.7 ps | slice 28.8 ps; top 39.8 ps for `clk`, 57.5 ps for `axi_clk` (at most 83.3 ps) | sign-off runs |
+| Clock slew at the typical corner | at most 60 ps | slice 48.0 ps; top 155.3 ps at 35 AXI register clock pins, which a copy of the `axi_clk` clock mux drives without a tree | sign-off runs |
 | Slice insertion delay, slow corner | at most 300 ps | 249.8 ps at registers (174.1 to 249.8, mean 207.5 ps), 215.5 ps at SRAMs | `scripts/layout_figures.sh` on the signed-off slice |
-| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,823 cells (signed-off slice); previous layouts: slice 41,344, top 41,804, 207,180 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` |
+| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,823 cells, top 43,036, 206,328 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` on the final databases |
 | Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
-| Channels between slices | at most 12 um | 10.37 um (both) | `scripts/layout_figures.sh` on the routed top |
-| SLVT share of instances | at most 32% | slice 9.0% (signed-off slice); top 10.4% of its own cells, block 9.7% (previous layouts) | `scripts/layout_figures.sh` |
-| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.70 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); previous top 1.56% on VDD and 1.85% on VSS (at 363.2 mW) | sign-off runs; the map in `runs/rstore_ir_map.png` is the second pass's |
+| Channels between slices | at most 12 um | 10.21 um (both) | `scripts/layout_figures.sh` on the final top |
+| SLVT share of instances | at most 32% | slice 9.0%; top 11.0% of its own cells, block 9.4% | `scripts/layout_figures.sh` on the final databases |
+| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.70 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); top 1.60% on VDD (11.2 mV at a FIFO SRAM's write clock gate) and 1.49% on VSS, at 363.5 mW (map in `runs/rstore_ir_map.png`) | sign-off runs |
 | Idle standard-cell power | 15% of full load | 6.8% (7.05 of 104.0 mW), second pass | `scripts/power_figures.sh` |
 | Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), second pass | `scripts/power_figures.sh` |
 | Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), second pass | `scripts/power_figures.sh` |
-| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates) | slice's sign-off run; `runs/power-figures.rst` |
-| DRC, LVS, antennas | clean | slice clean; previous top: 3 routing markers left by the detailed route, DRC and LVS clean on the new GDS stage; the top routed on the signed-off slice has no router violation (sign-off not yet run); no antenna rules in the kit | sign-off runs, `runs/top-density.rst` |
-| Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.0 / 98.63% | slice sign-off run; top `signoff run --only coverage,mutants` after the RTL change |
+| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates); top 363.5 mW with its four slices | sign-off runs; `runs/power-figures.rst` |
+| DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean on its whole run, and LVS and routing clean again after the second ECO; no antenna rules in the kit | sign-off runs, `runs/top-signoff.rst` |
+| Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.01 / 98.65% | whole sign-off runs |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
-| Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the routed netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
+| Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the final netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
 | Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | signed-off slice: abstract and models read back; every input arc within 4.6 ps, 162 of 163 outputs within 5 ps, `evt_group` 33.8 ps early at SS because its output buffer hangs on the `done_valid` port net | `scripts/view_check.sh` at commit `106723d` |
-| Flat timing across the hierarchy | no violation | routed top without its ECO: setup -122.1 ps (the core reset into slice 3 -90.5 ps), hold -44.6 ps at FF in func, -24.4 ps at FF in shift (into slice 0) | `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy | no violation | final top after its second ECO: setup -14.2 ps inside the top at the slow corner, hold -3.5 ps at the fast corner from band registers into slices 0, 1 and 3 | `scripts/flat_timing.sh`, `runs/top-signoff.rst` |
 
-The power figures of the whole block and the top's IR map (`runs/rstore_ir_map.png`) are from the top's second pass,
-before the SRAM clock gates; `runs/power-figures.rst` sets the sign-off power against the project's own peak part by
+The workload power figures of the whole block are from the top's second pass, before the SRAM clock gates; `runs/power-figures.rst` sets the sign-off power against the project's own peak part by
 part.
 
 ## What is closed and what is open
@@ -57,28 +61,30 @@ testbenches, coverage and mutants; constraints for `func`, `shift` and `mbist` a
 synthesis to GDS at both levels, with a restitch stage for the scan chains and an ECO stage that repairs the routed
 database; the hand-off views (`make handoff`); and the slice's sign-off (SIGNOFF PASS).
 
-Open, each in `signoff/pending`:
+Open (each miss also stands in `signoff/pending`):
 
 - One slice output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist at the slow corner,
   because its output buffer is fed from the `done_valid` port's own net; the fix is a buffer of its own at the
   slice's next placement.
-- The whole top. Its cells are now placed at a target density of 0.35 and routability driven, which took them out
-  of the packed strips under the ingress pins and at the foot of the north band. Rebuilt on the signed-off slice,
-  its detailed route ended with no violation in 3 h 05 min on 12 threads, against 6 h 14 min before
-  (`runs/top-density.rst`). The routed top read -53.9 ps setup and -20.6 ps hold in mbist; its routed ECO
-  (setup, hold, slew and load on the extracted wires, mode by mode) repaired mbist and rerouted its 161 nets with
-  no violation in 1 h 12 min. The shift and func ECO, the final stage and the sign-off run are the next work. On the previous routed top without its ECO, setup missed by 122.1 ps (FIFO read data into the
-  centre registers), hold by 44.6 ps, port register skew was 47.7 ps against 41.7 ps, the upper levels of the
-  test control trees broke the slew limit, and the static drop was 1.56% / 1.85% against 1.5%. The flow now caps
-  placement fanout, buffers the test control trees' long legs, repairs slew and load as well as timing in the
-  routed ECO and builds the stronger grid of `runs/top-grid-ir.rst`; these have not yet been read by sign-off on
-  a routed top. The repair on the top's global route is off, because the router's incremental 3D maze routing
-  stopped (GRT-0183) or stalled in it on the previous placement; on the new placement it ran without error in a
-  trial and can be switched on at the next rebuild.
+- The top. Rebuilt on the signed-off slice with its cells placed at a target density of 0.35, it routes with no
+  violation in 3 h 05 min on 12 threads (`runs/top-density.rst`). Its whole sign-off run on the final database
+  passed DRC, LVS, routing, port register skew, power and every function check, and failed on timing, pin slew,
+  one clock net's slew and the VDD drop (`runs/top-signoff.rst`). The routed ECO had timed 873 trunk, clock region
+  and test control nets without parasitics, because their names equal their drivers' instance names; with that
+  fixed and the ECO run again, setup misses by 8.3 ps and hold by 1.1 ps, one endpoint each. The pin slew misses
+  (worst 1.76 ns, the `test_mode` select of the three clock muxes on one unbuffered net) remain because the ECO's
+  slew repair judges nets without their wires. The clock slew miss (155.3 ps against 60 ps) is a copy of the
+  `axi_clk` clock mux that the tree builder makes for 34 AXI registers and leaves without a tree. The VDD drop is
+  1.60% against the top's 1.5% share, at a FIFO SRAM's write clock gate; VSS passes at 1.49%.
+- The slice's routed ECO read its SPEF the same way (328 nets without parasitics). Its sign-off, on the final
+  extraction with those nets renamed, passed; its next rebuild runs the corrected ECO.
+- OpenROAD's power gives wrong sequential and clock power on some runs (8.4e17 mW, -3.0e34 mW and -1.9e18 W on a
+  database that other runs measure at 21.9 mW); `scripts/power_figures.sh` now fails on such a figure, and the
+  workload power figures of the final databases have not yet been taken.
 - `make signoff` has not been run in one piece from a clean checkout. Both levels' flows together, with the
   top's ECO and the sign-off runs, still take longer than a working session.
 - The hand-off items of the release (workload power figures, IR maps and views of the final databases) wait for the
-  routed top.
+  top's last misses.
 
 ## Using the repository
 
