@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/scripts/read_corners.tcl
 source $::env(FLOW_DIR)/scripts/level_checks.tcl
 source $::env(FLOW_DIR)/scripts/parasitics.tcl
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
 read_db $::env(LEVEL_OUT)/$::env(ECO_FROM)
 rename_instance_nets
 set_dont_use $::env(DONT_USE_CELLS)
@@ -126,76 +127,68 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {!$gained} break
 }
 
-# Record each cell's master ahead of the repair
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [$inst getMaster] [[$inst getMaster] getWidth]]
-}
-
-# Set up the global router on the routed nets
-# repair_timing makes the router reroute each net that it touches, and the router dereferences its own table of
-# nets in that callback. A session that has not routed has no such table and crashes on the first change
-# (grt::GlobalRouter::addDirtyNet), so the incremental start comes first and builds it from the routed wires.
-set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -start_incremental
-
-# Route again the wires that stop on a worker edge inside a pin
-# The detailed router's incremental pass opens its first workers every 7 global cells from the grid origin. A wire
-# that the first route left ending on such an edge inside a cell pin makes the worker on the other side take the pin,
-# and when none of the pin's access points lies in that worker the router stops with DRT-1231 (slice mbist ECO,
-# s1_payload_q[137]/SE, 5 nm of pin across the edge), also on nets that the ECO did not touch. Reconnecting a pin of
-# such a net hands the net to the global router, which drops its wires, so it is routed afresh below. Clock nets and
-# macro pins are left alone.
-set grid [$block getGCellGrid]
-set edges_x [dict create]
-set edges_y [dict create]
-foreach {axis coordinates} [list x [$grid getGridX] y [$grid getGridY]] {
-  for {set index 0} {$index < [llength $coordinates]} {incr index 7} {
-    dict set edges_$axis [lindex $coordinates $index] 1
-  }
-}
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  set points {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-      if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
-        lappend points $x $y
-      }
-    }
-  }
-  if {$points eq ""} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set box [$iterm getBBox]
-    set inside 0
-    foreach {x y} $points {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set inside 1
-      }
-    }
-    if {$inside} {
-      $iterm disconnect
-      $iterm connect $net
-      lappend rerouted "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      break
-    }
-  }
-}
-puts "eco: [llength $rerouted] nets end on a worker edge inside a pin and are routed again"
-foreach entry $rerouted {
-  puts "    $entry"
-}
+# Record each cell's master ahead of the repair, then set up the router on the routed nets
+set masters [eco_record_masters]
+eco_start_router
+eco_free_worker_edge_pins
 
 # Repair what the swaps left
 # The router destroys the wires of every net that a repair touches, and only those nets are routed again below.
 # Slew and load come first, because the routed wires can leave a driver just over the limit that its estimate met.
 repair_design
+# Size up the drivers that the extraction still reads over the slew limit
+# repair_design judges the routed nets on the resizer's own parasitics, which this session lacks, so it left long
+# nets over the limit (the scan input port buffers to the slices, 339 ps, and gates driving long legs, up to 362 ps,
+# at the slow corner). Each driver takes the next wider master of its family and flavour that is not barred. The
+# router reroutes the nets of each resized cell.
+proc wider_master {master} {
+  if {![regexp {^(.+?)x[0-9p]+(f|DC)?_ASAP7_75t_(R|L|SL)$} [$master getName] -> family variant flavour]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^[string map {. \\.} $family]x\[0-9p\]+(f|DC)?_ASAP7_75t_${flavour}\$" $name]} continue
+      if {[$candidate getWidth] <= [$master getWidth]} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { set barred 1 }
+      }
+      if {$barred} continue
+      if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+sta::with_output_to_variable report { report_check_types -max_slew -violators }
+set sized {}
+foreach {match pin_name limit slew} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $report] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $pin] != 1} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || $inst in $sized || [[$inst getMaster] isBlock]} continue
+  # Two steps where the slew is more than a tenth over
+  set target [wider_master [$inst getMaster]]
+  if {$target ne "" && $slew > 1.1 * $limit && [wider_master $target] ne ""} {
+    set target [wider_master $target]
+  }
+  if {$target eq ""} {
+    puts "eco: [$inst getName] [[$inst getMaster] getName] drives a pin over the slew limit and has no wider master"
+    continue
+  }
+  puts "eco: [$inst getName] [[$inst getMaster] getName] drives a pin over the slew limit, sized to [$target getName]"
+  $inst swapMaster $target
+  lappend sized $inst
+}
+puts "eco: [llength $sized] drivers sized up for slew"
+
 if {[worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
@@ -203,125 +196,66 @@ if {[worst_slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 }
 
-# Legalize new and resized cells only
-# Every cell that kept its footprint is locked, so no kept wire loses its pin.
-set added 0
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-    continue
+# Delay the hardened blocks' inputs to a hold margin of their own
+# Flat timing with the slices' netlists read hold at the slice inputs up to 7.3 ps worse than the top timed on the
+# slices' views (slice 3's in_data[183]: +3.9 ps on the view, -3.4 ps flat). Each block input under the margin gets
+# buffers ahead of its pin, at most three, while its setup slack stays above 100 ps.
+if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN_PS)]} {
+  set block_margin $::env(ECO_BLOCK_HOLD_MARGIN_PS)
+  set delayed 0
+  set delay_buffers 0
+  proc pin_slack {pin min_max} {
+    set paths [find_timing_paths -to $pin -path_delay $min_max]
+    return [expr {$paths eq "" ? 1e30 : 1e12 * [[lindex $paths 0] slack]}]
   }
-  lassign [dict get $masters $name] master width
-  if {[[$inst getMaster] getWidth] != $width} {
-    incr resized
-    continue
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(CTS_BLOCKS)} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set before [pin_slack $pin min]
+      set count 0
+      while {[pin_slack $pin min] < $block_margin && [pin_slack $pin max] > 100 && $count < 3} {
+        insert_buffer -buffer_cell $::env(ECO_BLOCK_HOLD_BUFFER) -load_pins [get_full_name $pin] -buffer_name eco_block_hold \
+          -net_name eco_block_hold_net
+        set buffer ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+          }
+        }
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+        incr delay_buffers
+      }
+      if {$count > 0} {
+        incr delayed
+        puts [format "eco: %s hold %.2f ps, %d buffers, now %.2f ps" [get_full_name $pin] $before $count \
+          [pin_slack $pin min]]
+      }
+    }
   }
-  if {[$inst getMaster] ne $master} {
-    incr swapped
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  puts "eco: $delayed block inputs delayed by $delay_buffers buffers to a hold margin of $block_margin ps"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_legal
 
-# Free the nets of the markers that the router left
-# Each net named in the routed database's own violation report is routed again with the touched ones.
-set freed [dict create]
-set marker_report $::env(LEVEL_OUT)/reports/[file rootname $::env(ECO_FROM)]_drc.rpt
-set markers_before 0
-if {[file exists $marker_report]} {
-  set report [open $marker_report]
-  set text [read $report]
-  close $report
-  set markers_before [regexp -all -line {^\s*violation type:} $text]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: net $name of $marker_report not found"
-    }
-    dict set freed [$net getName] $net
-  }
-}
-set wired 0
-dict for {name net} $freed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
-  }
-}
-puts "eco: wires of $wired nets at the routed database's $markers_before violations removed"
+# Legalize new and resized cells only, and free the nets at the routed database's violations
+lassign [eco_legalize $masters] swaps_kept resized added
+incr swapped $swaps_kept
+set markers_before [eco_free_marker_nets $::env(ECO_FROM)]
 global_route -end_incremental
 
 # Count the nets to route again
-set nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    lappend nets [$net getName]
-  }
-}
+set nets [eco_unrouted_nets]
 puts "eco: $swapped cells swapped in flavour, $resized resized, $added added, [llength $nets] nets to route"
 report_worst_slack -max
 report_worst_slack -min
 
 # Route the touched nets
-# The router keeps every existing wire and routes only the nets without one, then checks the whole layout. Its
-# violation count is the check of the ECO, so it also runs after flavour swaps alone. When it still stops on a pin
-# without access (DRT-1231), that pin's net loses its wires too and the route is run again, at most three times.
-# Violations that the routed database already had may stay, but the ECO may add none.
+# The routing violation count is the check of the ECO, so the route also runs after flavour swaps alone.
 if {$swapped + $resized + $added > 0 || [llength $nets] > 0} {
-  file mkdir $::env(LEVEL_OUT)/reports
-  set drc_report $::env(LEVEL_OUT)/reports/[file rootname $::env(ECO_TO)]_drc.rpt
-  set log_file $::env(LEVEL_OUT)/logs/$::env(LOG_NAME).log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-    set log [open $log_file]
-    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} [read $log]]]
-    close $log
-    if {$attempt >= 3 || $pins eq ""} {
-      error "eco: detailed route stopped on attempt $attempt: $message"
-    }
-    global_route -start_incremental
-    foreach line $pins {
-      regexp {Pin (\S+) does not} $line -> pin_name
-      set pin_name [string map {\\ ""} $pin_name]
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 $slash-1]]
-      set iterm [$inst findITerm [string range $pin_name $slash+1 end]]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        error "eco: pin $pin_name has no net"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: wires of [$net getName] removed for pin access at $pin_name"
-      }
-    }
-    global_route -end_incremental
-  }
-  set report [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if {$violations > $markers_before} {
-    error "eco: $violations routing violations left, $markers_before before the ECO, see $drc_report"
-  }
-  if {![design_is_routed]} {
-    error "eco: nets left unrouted"
-  }
-  if {$violations > 0} {
-    puts "eco: $violations routing violations left, $markers_before in the routed database, see $drc_report"
-  }
+  set violations [eco_detail_route $::env(ECO_TO) $markers_before]
   puts "eco: [llength $nets] nets routed again, $violations routing violations"
 } else {
   puts "eco: nothing to repair in $::env(SIGNOFF_MODE), the routed database is kept as it is"

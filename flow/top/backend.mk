@@ -63,6 +63,22 @@ export FANOUT_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 # 800 um on M2 and M3, which gave 4.32 ns of slew. Repair buffers those legs in the same stage.
 export FANOUT_REPAIR = 1
 
+# The ECO delays slice inputs to a hold margin of 10 ps on the slices' views, since flat timing read up to 7.3 ps less.
+export ECO_BLOCK_HOLD_MARGIN_PS = 10
+export ECO_BLOCK_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+
+# Routed fixes (flow/scripts/eco_fix.tcl)
+# Sign-off reads 155 ps at the typical corner at the 34 registers of the tree builder's copy of the axi_clk mux, whose
+# net got no tree, and every other clock pin under 60 ps. At the slow corner that net reads 222 ps and the copy's scan
+# clock input 569 ps, against at most 128 ps elsewhere. Clock nets over 150 ps at the slow corner get a buffer, placed
+# halfway to sinks farther than 60 um from the driver, or among the sinks.
+export ECO_CLOCK_SLEW_PS = 150
+export ECO_CLOCK_REACH_UM = 60
+# Clock gates and large clock buffers whose centre lies more than 1 um beyond a rail's outermost strap via move
+# inside it. Small delay buffers draw too little current to matter.
+export ECO_RAIL_END_UM = 1.0
+export ECO_RAIL_END_CELLS = ICG* BUFx12f_* BUFx16f_* BUFx24_*
+
 # Routing
 # The top's global route is not repaired. On the current slice its repair stopped twice in repair_design with
 # GRT-0183 (heap underflow during 3D maze routing) in the router's incremental update, with and without the clock
