@@ -166,12 +166,14 @@ proc eco_detail_route {to markers_before} {
   set block [ord::get_db_block]
   file mkdir $::env(LEVEL_OUT)/reports
   set drc_report $::env(LEVEL_OUT)/reports/[file rootname $to]_drc.rpt
-  set log_file $::env(LEVEL_OUT)/logs/$::env(LOG_NAME).log
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-    set log [open $log_file]
-    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} [read $log]]]
-    close $log
+    # The log file holds the router's last lines only after the session ends, so its output is caught here.
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} break
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} $output]]
     if {$attempt >= 3 || $pins eq ""} {
       error "eco: detailed route stopped on attempt $attempt: $message"
     }
