@@ -205,8 +205,8 @@ if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN_PS)]} {
   set delayed 0
   set delay_buffers 0
   proc pin_slack {pin min_max} {
-    set paths [find_timing_paths -to $pin -path_delay $min_max]
-    return [expr {$paths eq "" ? 1e30 : 1e12 * [[lindex $paths 0] slack]}]
+    set slack [get_property $pin slack_$min_max]
+    return [expr {[string is double -strict $slack] ? $slack : 1e30}]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(CTS_BLOCKS)} continue
