@@ -168,24 +168,18 @@ $(TOP_OUT)/5_5_eco_func.odb: $(TOP_OUT)/5_4_eco_shift.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
 	  ECO_FROM=5_4_eco_shift.odb ECO_TO=5_5_eco_func.odb LOG_NAME=5_5_eco_func
 
-# Electrical, clock and supply fixes on the routed wires (flow/scripts/eco_fix.tcl), then shift and func again
+# Electrical, clock and supply fixes on the routed wires (flow/scripts/eco_fix.tcl), then func again
 $(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_5_eco_func.odb flow/scripts/eco_fix.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_5_eco_func.odb \
 	  LOG_NAME=5_6_fix_extract
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco_fix SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
 	  ECO_FROM=5_5_eco_func.odb ECO_TO=5_6_fix.odb LOG_NAME=5_6_fix
 
-$(TOP_OUT)/5_7_eco_shift.odb: $(TOP_OUT)/5_6_fix.odb
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_6_fix.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_6_fix.odb \
-	  LOG_NAME=5_7_eco_shift_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=shift FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_6_fix.odb ECO_TO=5_7_eco_shift.odb LOG_NAME=5_7_eco_shift
-
-$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_7_eco_shift.odb
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_7_eco_shift.odb \
-	  LOG_NAME=5_8_eco_func_extract
+	  LOG_NAME=5_7_eco_func_extract
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_7_eco_shift.odb ECO_TO=5_eco.odb LOG_NAME=5_8_eco_func
+	  ECO_FROM=5_6_fix.odb ECO_TO=5_eco.odb LOG_NAME=5_7_eco_func
 
 # Top fill, final database and GDS with the slices' layout
 final-top: $(TOP_OUT)/final.gds

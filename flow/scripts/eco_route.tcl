@@ -180,9 +180,14 @@ proc eco_detail_route {to markers_before} {
     global_route -start_incremental
     foreach line $pins {
       regexp {Pin (\S+) does not} $line -> pin_name
-      set pin_name [string map {\\ ""} $pin_name]
       set slash [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 $slash-1]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 $slash-1]]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: instance of pin $pin_name not found"
+      }
       set iterm [$inst findITerm [string range $pin_name $slash+1 end]]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
