@@ -288,10 +288,8 @@ Power and IR figures
 --------------------
 
 The figures below are those of the results table in the project overview, section Targets and results, each with
-the run that made it. The whole-block figures are from the previous pass of the top, built on the slice as it was
-before the SRAM clock gates, and the slice's are from its current layout. They will be replaced by the figures of
-the release run, which rebuilds the top on the current slice. The block's power and IR drop on the current slice
-have not been measured yet.
+the run that made it. The workload figures come from the top's database after its second routed ECO and the
+signed-off slice, with the SRAM clock gates in place.
 
 .. list-table::
    :header-rows: 1
@@ -300,28 +298,29 @@ have not been measured yet.
      - Value
      - Run
    * - peak workload power
-     - 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs)
-     - ``scripts/power_figures.sh`` on the top's second pass (layout and run at commit ``bf470e4``), run record
-       *Top: clock structure and power grid, second pass*
+     - 149.4 mW (101.5 mW standard cells, 47.9 mW SRAMs)
+     - ``scripts/power_figures.sh`` on the top after its second ECO (flow of commit ``90823a9``), run record *Power
+       figures compared*
    * - idle standard-cell power
-     - 7.05 mW, 6.8% of 104.0 mW (limit 15%)
+     - 6.98 mW, 6.9% of 101.5 mW (limit 15%)
      - same
    * - partial-load power
-     - 36.7 mW, 24.1% of 152.0 mW (limit 40%)
+     - 37.0 mW, 24.8% of 149.4 mW (limit 40%)
      - same
    * - sign-off workload power, one slice
-     - 63.7 mW (93.5 mW before the SRAM clock gates)
-     - the slice's whole sign-off run on the layout from the flow of commit ``f4af574``, run record *Slice: gated
-       branches without trees, restitched chains, SIGNOFF PASS*
+     - 63.7 mW
+     - the slice's whole sign-off run, run record *Slice: rebuild from the committed flow, and the drop at cut row
+       ends*
    * - sign-off workload power, whole block
-     - 485.3 mW, with the slices as they were before the SRAM clock gates
-     - the top's whole sign-off run of its second pass (``bf470e4``)
+     - 363.5 mW
+     - the top's whole sign-off run on its first ECO, run record *Top: sign-off of the rebuilt top, and the routed
+       ECO's parasitics*
    * - static IR drop, one slice
-     - 0.85% (5.93 mV) at 63.7 mW, against 0.9%
-     - the slice's whole sign-off run (``f4af574``)
+     - 0.58% on VDD and 0.67% on VSS (4.70 mV) at 63.7 mW, against 0.9%
+     - the slice's whole sign-off run
    * - static IR drop, top
-     - 3.10% on VDD and 3.06% on VSS at 485 mW, against 1.5%
-     - the top's whole sign-off run of its second pass (``bf470e4``)
+     - 1.60% on VDD (11.2 mV) and 1.49% on VSS at 363.5 mW, against 1.5%
+     - the top's sign-off run of its layout checks after the second ECO
 
 The two kinds of power figure serve different purposes. The sign-off figure, which also sets the current of the IR
 check, counts every SRAM twice, once through the kit's Liberty energy and once through an assumed one-access figure
@@ -332,8 +331,10 @@ well above the peak. The script counts each SRAM at its access figure times the 
 Several of these figures are estimates. The kit's SRAM views exist only at the typical corner, so the SRAMs' power,
 and their timing at the slow and fast corners, come from typical data. The top's figures see each slice through its
 abstract and timing views. The top's sign-off run counts each slice at the power of the slice's own run and puts
-that whole current in at the slice's centre. On the final top the worst drop is 11.2 mV on VDD at a FIFO SRAM's write
-clock gate in the centre column.
+that whole current in at the slice's centre. On the top after its second ECO the worst drop is 11.2 mV on VDD at a
+FIFO SRAM's write clock gate in the centre column, at the end of a row that no strap via feeds. The routed fix stage
+moves those gates inside the strap vias (run record *Top: routed fixes for slew, the copied clock net and the rail
+ends*).
 
 Open items
 ----------
@@ -358,14 +359,18 @@ not yet been run in one piece from a clean checkout.
    * - top timing
      - Setup misses by 8.3 ps at the slow corner in ``func`` and ``mbist`` at one endpoint (an ingress register into a FIFO
        SRAM's write data), and hold by 1.0 ps at the fast corner (1.1 ps in ``shift``), one endpoint each. Flat
-       timing reads -14.2 ps setup inside the top and -3.5 ps hold from band registers into slices 0, 1 and 3.
+       timing reads -14.2 ps setup inside the top and -3.5 ps hold from band registers into slices 0, 1 and 3. The
+       ECO now delays each slice input with under 10 ps of hold on the slices' views; not yet measured flat.
    * - top clocks
      - The clock slew is 155.3 ps against 60 ps at the typical corner at 35 AXI register clock pins, which a copy of
        the ``axi_clk`` clock mux drives without a tree. Port register skew is within its limit (39.8 ps for ``clk``
-       against 41.7 ps).
+       against 41.7 ps). The routed fix stage gives the copy's registers a buffer of their own (35 to 65 ps at the
+       slow corner on its extraction); its result is not yet signed off.
    * - top electrical rules
      - 64 pins are over the slew limit at the slow corner in every mode, worst 1.76 ns at the ``test_mode`` select of
-       the clock muxes, which one unbuffered net reaches across the block. Every mode holds that net constant.
+       the clock muxes, which one unbuffered net reaches across the block. The routed fix stage repairs the test
+       control nets; on its extraction 37 pins stay up to 69 ps over, and the ECO after it sizes their drivers up.
    * - top IR drop
-     - 1.60% on VDD against 1.5%, at a FIFO SRAM's write clock gate in the centre column; VSS 1.49%. Sign-off
-       workload power 363.5 mW.
+     - 1.60% on VDD against 1.5%, at a FIFO SRAM's write clock gate on a row end in the centre column that no strap
+       via feeds; VSS 1.49%. Sign-off workload power 363.5 mW. The routed fix stage moves those gates inside the
+       strap vias; its result is not yet signed off.

@@ -136,3 +136,54 @@ The slice's whole sign-off run on the closure pass's layout (``closure-clock.rst
 The SRAM Liberty row is the macros' power (40.7 mW) less the access figures. The clock network grew by 5.2 mW,
 because the 78 inferred gates became 268 sized gates near their registers and the 14 SRAM gates are ``ICGx8DC``
 cells. The top and the project's own three workload figures have not been measured again on the new slice.
+
+Workload figures of the final databases
+---------------------------------------
+
+``scripts/power_figures.sh`` on the top's database after its second ECO (flow of ``90823a9``, the database of the
+layout checks in ``top-signoff.rst``) and the signed-off slice, both with their own extraction (23 min 41 s, PASS,
+every group finite and equal when computed twice). All values are in mW. The SRAMs count at their access figure times
+the duty of their enables; they rest on the typical-only SRAM views and the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Peak (full ingress rate)
+     - Idle (no traffic)
+     - Partial (one slice, a quarter of the rate)
+   * - Clock network
+     - 39.4
+     - 5.1
+     - 14.2
+   * - Sequential
+     - 37.2
+     - 1.6
+     - 9.3
+   * - Combinational
+     - 23.2
+     - 0.3
+     - 4.5
+   * - Drivers into SRAM inputs and clock ports
+     - 1.7
+     - 0.0
+     - 0.3
+   * - Standard cells in all
+     - 101.5
+     - 7.0
+     - 28.3
+   * - SRAMs
+     - 47.9
+     - 0.0
+     - 8.8
+   * - Total
+     - 149.4
+     - 7.0
+     - 37.0
+
+Each group holds its own leakage, 0.5 mW in all at peak and 0.6 mW at idle. Idle standard-cell power is 6.9% of full
+load (limit 15%), and partial load is 24.8% of full load with SRAMs counted (limit 40%). At idle the top's clock
+network takes 4.9 of the 7.0 mW: the trunk above the slices' root gates and the AXI domain keep toggling, while each
+slice, its root gate closed, draws 0.12 mW, nearly all leakage. At partial load the busy slice takes 16.4 mW and the
+top 11.6 mW, of which 6.8 mW is its clock network. Against the second pass (152.0, 7.05 and 36.7 mW) the peak fell by
+2.6 mW.

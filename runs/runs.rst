@@ -504,3 +504,24 @@ on extracted wires; earlier stages use estimated wires.
      - LVS and routing clean; DRC not run
      - 206,328 cells in the block, 43,036 in the top
      - ``top-signoff.rst``
+   * - the same top, routed fix stage for slew, copied clock nets and rail ends (``9a9bfcc``)
+     - top
+     - fix stage, 173 nets routed again, clean after 7 passes in 51 min
+     - -40.3 ps (func, flow's extraction)
+     - 
+     - -20.2 ps (func and shift, flow's extraction)
+     - 
+     - 0
+     - 
+     - ``top-eco-fix.rst``
+   * - the same top, func ECO on the fix stage (``5de6987``)
+     - top
+     - func ECO, 35 drivers sized for slew, 28 hold buffers, 54 slice inputs delayed; route stopped once on DRT-1231
+       and run again
+     - +2.4 ps (estimate on the touched nets)
+     - 
+     - +2.2 ps (estimate on the touched nets)
+     - 
+     - 
+     - 
+     - ``top-eco-fix.rst``

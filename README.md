@@ -14,13 +14,15 @@ with SIGNOFF PASS (layout routed with the flow of commit `b30d374`, ECO, views a
 `5dd1bff`; `runs/slice-rebuild.rst`). The top, rebuilt on the signed-off slice with the flow of commit `798ee1d`,
 routed with no violation and taken through its routed ECO, final stage and GDS, ended its whole sign-off run with
 SIGNOFF FAIL on four checks, with 25 passed (`runs/top-signoff.rst`): setup and hold, pin slew, the slew of one copied
-AXI clock net, and the VDD drop. DRC, LVS, routing, port register skew, power and every function check passed. The
-timing misses came from the routed ECO, which read its parasitics without the trunk and test control nets; that is
-fixed, and the ECO has been run again (setup -8.3 ps and hold -1.1 ps, one endpoint each, in a sign-off run of
-the layout checks). The pin slew misses stay, because the ECO's slew repair judges nets without their wires. The
-top's figures below come from that final database (placed and routed with the flow of
-commit `798ee1d`, ECO with the flow of commit `90823a9`) unless a row names the first ECO's whole run. Every miss
-stands in `signoff/pending` with its figure and cause.
+AXI clock net, and the VDD drop. DRC, LVS, routing, port register skew, power and every function check passed. With
+the ECO's parasitics corrected and the ECO run again, a sign-off run of the layout checks left setup -8.3 ps and hold
+-1.1 ps at one endpoint each, 64 pins over the slew limit, the copied clock net and the VDD drop. A routed fix stage
+now repairs slew on the routed nets' global routes, gives the copied clock net a buffer and moves the FIFO SRAMs'
+clock gates off the rail ends that no strap feeds (flow of commits `9a9bfcc` to `5de6987`, `runs/top-eco-fix.rst`).
+It routed clean; the func ECO after it was still routing when this working session ended, so the fixed layout has
+no sign-off figure yet. The top's figures below come from the database after the second ECO (placed and routed
+with the flow of commit `798ee1d`, ECO with the flow of commit `90823a9`) unless a row names the first ECO's whole
+run. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -38,9 +40,9 @@ stands in `signoff/pending` with its figure and cause.
 | Channels between slices | at most 12 um | 10.21 um (both) | `scripts/layout_figures.sh` on the final top |
 | SLVT share of instances | at most 32% | slice 9.0%; top 11.0% of its own cells, block 9.4% | `scripts/layout_figures.sh` on the final databases |
 | Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.70 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); top 1.60% on VDD (11.2 mV at a FIFO SRAM's write clock gate) and 1.49% on VSS, at 363.5 mW (map in `runs/rstore_ir_map.png`) | sign-off runs |
-| Idle standard-cell power | 15% of full load | 6.8% (7.05 of 104.0 mW), second pass | `scripts/power_figures.sh` |
-| Partial-load power | 40% of full load | 24.1% (36.7 of 152.0 mW), second pass | `scripts/power_figures.sh` |
-| Peak workload power | reported | 152.0 mW (104.0 mW standard cells, 47.9 mW SRAMs), second pass | `scripts/power_figures.sh` |
+| Idle standard-cell power | 15% of full load | 6.9% (6.98 of 101.5 mW) | `scripts/power_figures.sh` on the top after its second ECO and the signed-off slice (`runs/power-figures.rst`) |
+| Partial-load power | 40% of full load | 24.8% (37.0 of 149.4 mW) | same |
+| Peak workload power | reported | 149.4 mW (101.5 mW standard cells, 47.9 mW SRAMs; clock network 39.4 mW) | same |
 | Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates); top 363.5 mW with its four slices | sign-off runs; `runs/power-figures.rst` |
 | DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean on its whole run, and LVS and routing clean again after the second ECO; no antenna rules in the kit | sign-off runs, `runs/top-signoff.rst` |
 | Line and branch coverage | 90% | slice 99.55 / 99.09%, top 99.01 / 98.65% | whole sign-off runs |
@@ -50,8 +52,8 @@ stands in `signoff/pending` with its figure and cause.
 | Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | signed-off slice: abstract and models read back; every input arc within 4.6 ps, 162 of 163 outputs within 5 ps, `evt_group` 33.8 ps early at SS because its output buffer hangs on the `done_valid` port net | `scripts/view_check.sh` at commit `106723d` |
 | Flat timing across the hierarchy | no violation | final top after its second ECO: setup -14.2 ps inside the top at the slow corner, hold -3.5 ps at the fast corner from band registers into slices 0, 1 and 3 | `scripts/flat_timing.sh`, `runs/top-signoff.rst` |
 
-The workload power figures of the whole block are from the top's second pass, before the SRAM clock gates; `runs/power-figures.rst` sets the sign-off power against the project's own peak part by
-part.
+The workload power figures rest on the typical-only SRAM views and are estimates; `runs/power-figures.rst` gives
+their parts and sets the sign-off power against the project's own peak part by part.
 
 ## What is closed and what is open
 
@@ -69,22 +71,23 @@ Open (each miss also stands in `signoff/pending`):
 - The top. Rebuilt on the signed-off slice with its cells placed at a target density of 0.35, it routes with no
   violation in 3 h 05 min on 12 threads (`runs/top-density.rst`). Its whole sign-off run on the final database
   passed DRC, LVS, routing, port register skew, power and every function check, and failed on timing, pin slew,
-  one clock net's slew and the VDD drop (`runs/top-signoff.rst`). The routed ECO had timed 873 trunk, clock region
-  and test control nets without parasitics, because their names equal their drivers' instance names; with that
-  fixed and the ECO run again, setup misses by 8.3 ps and hold by 1.1 ps, one endpoint each. The pin slew misses
-  (worst 1.76 ns, the `test_mode` select of the three clock muxes on one unbuffered net) remain because the ECO's
-  slew repair judges nets without their wires. The clock slew miss (155.3 ps against 60 ps) is a copy of the
-  `axi_clk` clock mux that the tree builder makes for 34 AXI registers and leaves without a tree. The VDD drop is
-  1.60% against the top's 1.5% share, at a FIFO SRAM's write clock gate; VSS passes at 1.49%.
-- The slice's routed ECO read its SPEF the same way (328 nets without parasitics). Its sign-off, on the final
-  extraction with those nets renamed, passed; its next rebuild runs the corrected ECO.
+  one clock net's slew and the VDD drop (`runs/top-signoff.rst`). After the second ECO setup misses by 8.3 ps and
+  hold by 1.1 ps, one endpoint each. The routed fix stage (`runs/top-eco-fix.rst`) targets the other three
+  misses at their causes: the test control nets that the ECO's slew repair skipped (on the fix stage's own
+  extraction the 1.76 ns pin is gone and 37 pins stay 1 to 69 ps over, which the ECO now sizes up), the copy of the
+  `axi_clk` clock mux that the tree builder left without a tree (its 34 registers now 35 to 65 ps at SS), and the
+  FIFO SRAMs' clock gates on rail ends that no strap via feeds (the eight points of the 1.60% VDD peak). The func
+  ECO after the fix stage, its final stage and a sign-off run of the result are still to come, and the shift ECO
+  that should follow the fix stage stopped twice on a pin without access and is out of the chain for now.
+- The slice's routed ECO read its SPEF without the parasitics of 328 nets named like their drivers, as the top's
+  first ECO did (`runs/top-signoff.rst`). Its sign-off, on the final extraction with those nets renamed, passed;
+  its next rebuild runs the corrected ECO.
 - OpenROAD's power gives wrong sequential and clock power on some runs (8.4e17 mW, -3.0e34 mW and -1.9e18 W on a
-  database that other runs measure at 21.9 mW); `scripts/power_figures.sh` now fails on such a figure, and the
-  workload power figures of the final databases have not yet been taken.
+  database that other runs measure at 21.9 mW); `scripts/power_figures.sh` fails on such a figure. Its run on the
+  top after the second ECO gave finite, repeatable figures and passed both ratios.
 - `make signoff` has not been run in one piece from a clean checkout. Both levels' flows together, with the
   top's ECO and the sign-off runs, still take longer than a working session.
-- The hand-off items of the release (workload power figures, IR maps and views of the final databases) wait for the
-  top's last misses.
+- The hand-off items of the release (IR maps and views of the final databases) wait for the top's last misses.
 
 ## Using the repository
 
