@@ -143,13 +143,14 @@ Findings
      - ``flow/scripts/clock_gates.tcl``
    * - SG4
      - low
-     - The BIST select is held constant by case analysis in every mode, so a switch of the select that changes a
-       gate's enable goes through an untimed path, and a late change at a latch-based gate can cut a clock pulse.
+     - The BIST select was held constant by case analysis in every mode, so a switch of the select that changes a
+       gate's enable went through an untimed path, and a late change at a latch-based gate can cut a clock pulse. The
+       engine's first write follows the select's rise by one cycle, through the multiplexers that the select steers.
      - The functional enables are idle whenever the select changes (a BIST start needs an idle block, and a core
-       reset follows the test). The BIST's own first write still comes over the select's path, which is three cells
-       long.
+       reset follows the test). ``mbist`` leaves the select free, so the select's path into the macro pins and the
+       gate enables is timed at ``clk`` as a one-cycle path, and only ``func`` holds it at 0.
      - assertion ``a_select_idle`` in every bench run with the BIST (``bist`` and ``reset`` of the slice, ``bist`` of
-       the top)
+       the top); setup and hold of ``mbist`` in the sign-off of both levels
    * - SG5
      - low
      - An assertion that samples the gated clock at the rising edge sees it low in every cycle.

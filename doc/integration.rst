@@ -274,8 +274,8 @@ one register away from the west edge, with the budgets above.
 =====  =============  ===========  =================================================================================
 Mode   ``test_mode``  ``scan_en``  Clocks
 =====  =============  ===========  =================================================================================
-func   0              0            ``clk``, ``axi_clk``
-mbist  0              0            ``clk``, ``axi_clk``, with the BIST select register of every SRAM wrapper at 1
+func   0              0            ``clk``, ``axi_clk``, with the BIST select register of every SRAM wrapper at 0
+mbist  0              0            ``clk``, ``axi_clk``, with the BIST select registers free
 shift  1              1            ``scan_clk`` on every register (the shift simulation holds ``clk`` and ``axi_clk``
                                    low)
 =====  =============  ===========  =================================================================================

@@ -61,10 +61,11 @@ Levels, clocks and modes
      - ``test_mode`` = 1, ``scan_en`` = 1
    * - ``mbist``
      - ``clk``, ``axi_clk``
-     - ``test_mode`` = 0, ``scan_en`` = 0, the BIST select registers = 1
+     - ``test_mode`` = 0, ``scan_en`` = 0
 
-The BIST select is a named register (``bist_sel_q``) in each SRAM wrapper, so that ``func`` and ``mbist`` both time
-real paths. Inside a slice the only clock port is ``clk``. It carries ``scan_clk`` in ``shift``.
+The BIST select is a named register (``bist_sel_q``) in each SRAM wrapper, so that ``func`` times only the
+functional paths into the macros. In ``mbist`` the select is free, and the analysis times the March engines' paths,
+the select's own path and, through the same multiplexers, the functional paths again. Inside a slice the only clock port is ``clk``. It carries ``scan_clk`` in ``shift``.
 
 Resets
 ~~~~~~
@@ -325,9 +326,10 @@ clock, so an SRAM holds no defined data after power-up and nothing reads a word 
 Each wrapper carries assertions for the bench: the macro's clock pulses in every cycle in which its port is
 accessed, and never while the gate's enable is low, outside ``test_mode``; the two ports of a register file never
 meet on one word in one cycle, since their edges no longer come from one net; and the BIST select changes only in a
-cycle in which the unit leaves the macro idle. The select is held constant by case analysis in every timed mode, so
-its own path through the steering muxes to the macro pins and the gates is not timed. The BIST's first write comes in
-the first cycle of the test over that path, which is a register, an AND and a multiplexer.
+cycle in which the unit leaves the macro idle. The select rises at the ``clk`` edge at which the engine starts, and
+the engine's first write (element ``UP_W0``, address 0) leaves in the next cycle through the multiplexers that the
+select steers, into the macro's enable, address and data pins and into the enables of its clock gates. That is a
+one-cycle path at ``clk``, and ``mbist`` times it.
 
 Clock structure and power
 -------------------------

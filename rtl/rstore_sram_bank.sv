@@ -99,7 +99,7 @@ module rstore_sram_bank (
     !clk |=> (macro_clock == $past(macro_ce)));
 
   // Check that the test select changes only while the unit leaves the macro idle
-  // The select is held constant in every timed mode, so its own path to the gate is not timed.
+  // The select's own path through the steering muxes is timed in mbist, where the engine's first write follows it.
   a_select_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bist_sel_q != $past(bist_sel_q)) |-> !ce);
 

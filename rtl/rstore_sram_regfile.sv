@@ -133,7 +133,7 @@ module rstore_sram_regfile (
     !(macro_ren && macro_wen && (macro_raddr == macro_waddr)));
 
   // Check that the test select changes only while the unit leaves the macro idle
-  // The select is held constant in every timed mode, so its own path to the gates is not timed.
+  // The select's own path through the steering muxes is timed in mbist, where the engine's first write follows it.
   a_select_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bist_sel_q != $past(bist_sel_q)) |-> (!read_clock_enable && !write_clock_enable && !ren && !wen));
 

@@ -117,9 +117,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Hold the slices' BIST select flops
-# Same case analysis as the slice SDC: 0 in func and 1 in mbist, on the flop's own outputs.
-if {$mode ne "shift"} {
-  set selected [expr {$mode eq "mbist" ? 1 : 0}]
+# Same case analysis as the slice SDC: 0 in func, on the flop's own outputs; free in mbist.
+if {$mode eq "func"} {
   foreach slice $slices {
     set bist_select [get_cells -quiet $slice/*.bist_sel_q$*]
     if {[llength $bist_select] != 9} {
@@ -127,9 +126,9 @@ if {$mode ne "shift"} {
     }
     foreach pin [get_pins -of_objects $bist_select -filter "direction == output"] {
       if {[get_property $pin lib_pin_name] eq "QN"} {
-        set_case_analysis [expr {!$selected}] $pin
+        set_case_analysis 1 $pin
       } else {
-        set_case_analysis $selected $pin
+        set_case_analysis 0 $pin
       }
     }
   }

@@ -50,20 +50,21 @@ if {$mode eq "shift"} {
 }
 
 # BIST select
-# Each SRAM wrapper steers its macro from the March engine while bist_sel_q is 1. Holding it at 0 in func and at 1
-# in mbist times the functional and the test paths into the macros separately. The value goes on the flop's own
-# output, because synthesis feeds the steering muxes from copies of it and not from the kept net.
-if {$mode ne "shift"} {
+# Each SRAM wrapper steers its macro from the March engine while bist_sel_q is 1. func holds the select at 0 and
+# times only the functional paths into the macros. mbist leaves it free: it rises at the edge at which the engine
+# starts, and the engine's first write crosses the steering muxes to the macro pins and the gate enables in the next
+# cycle, so mbist times that one-cycle path at clk with the engine's own paths. The value goes on the flop's output,
+# because synthesis feeds the steering muxes from copies of it and not from the kept net.
+if {$mode eq "func"} {
   set bist_select [get_cells -hierarchical {*.bist_sel_q$*}]
   if {[llength $bist_select] != 9} {
     error "rstore_slice.sdc: expected 9 bist_sel_q flops, found [llength $bist_select]"
   }
-  set selected [expr {$mode eq "mbist" ? 1 : 0}]
   foreach pin [get_pins -of_objects $bist_select -filter "direction == output"] {
     if {[get_property $pin lib_pin_name] eq "QN"} {
-      set_case_analysis [expr {!$selected}] $pin
+      set_case_analysis 1 $pin
     } else {
-      set_case_analysis $selected $pin
+      set_case_analysis 0 $pin
     }
   }
 }
