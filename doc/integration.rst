@@ -169,7 +169,7 @@ Resets
 ``rst_n`` (core domain, on ``clk``) and ``axi_rst_n`` (AXI domain, on ``axi_clk``) are active low and may be
 asserted asynchronously. Each passes a two-flop synchroniser with asynchronous assertion and synchronous release,
 then two plain flops, and every other flop of the domain resets synchronously from them. The core logic is in reset
-from the fourth ``clk`` edge after ``rst_n`` falls until the fourth edge after it rises. The synchronisers are kept
+from the second ``clk`` edge after ``rst_n`` falls until the fourth edge after it rises. The synchronisers are kept
 off the scan chains, and each slice receives the core reset as an ordinary synchronous input from the top. The
 constraints bound the path from each reset pin to 833.3 ps and drop its hold check.
 
@@ -183,7 +183,8 @@ and none is repeated or invented. No port accepts a transfer while the logic beh
 Bring the block up in this order:
 
 1. Keep ``clk`` and ``axi_clk`` running, and assert ``rst_n`` and ``axi_rst_n`` together with the reset of the
-   credit sender and the DMA. Hold ``rst_n`` low for at least four ``clk`` edges, so that the core logic sees it.
+   credit sender and the DMA. Hold ``rst_n`` low for at least four ``clk`` edges and ``axi_rst_n`` for at least four
+   ``axi_clk`` edges, so that the logic of each domain sees its reset.
 2. Release the resets in either order. ``ID`` reads OKAY once the AXI domain is out of reset, and every other
    register answers SLVERR until the core domain is out of reset too.
 3. Wait for the 64 start-up credits, write ``BASE`` and any seeds that you use, and clear the buffer with a drain
@@ -241,8 +242,11 @@ Address         Name                                              Use
 ==============  ================================================  ======================================================
 0x000           ``ID``                                            reads 0x5253_0100, also while the core is in reset
 0x004           ``STATUS``                                        [0] drain running, [1] BIST running, [2] BIST done,
-                                                                  [3] BIST failed, [4] a packet is outstanding,
-                                                                  [13:8] lowest failing SRAM
+                                                                  [3] BIST failed, [4] set from the second cycle
+                                                                  after a packet is accepted until the cycle after
+                                                                  its tag is freed, which is at least one cycle
+                                                                  before its credit leaves, [13:8] lowest failing
+                                                                  SRAM
 0x008           ``BASE``                                          group address of local group 0
 0x010 + 4n      ``SEEDn``                                         seed of slice n
 0x020 to 0x028  ``DRAIN_FIRST``, ``DRAIN_COUNT``, ``DRAIN_CTRL``  drain start
@@ -256,8 +260,8 @@ The memory BIST runs March C- on all 45 SRAMs at once, with the ``func`` setting
 (both 0) and both functional clocks running:
 
 1. Stop sending packets and wait until every credit is back and ``STATUS[4]`` and ``STATUS[0]`` read 0.
-2. Write 0x1 to ``BIST_CTRL`` (0x030). An SLVERR response means that the start was refused, because a packet was
-   outstanding, the FIFO held a packet, or a drain or a BIST was running.
+2. Write 0x1 to ``BIST_CTRL`` (0x030). An SLVERR response means that the start was refused, because ``STATUS[0]``,
+   ``STATUS[1]`` or ``STATUS[4]`` was set when the core acted on the write.
 3. Poll ``STATUS`` until bit 2 (done) is set. Bit 1 is set while the test runs, which takes at least 2,560 ``clk``
    cycles.
 4. Read the result. ``STATUS[3]`` set means a failure, and ``STATUS[13:8]`` names the lowest failing SRAM, 0 to 8

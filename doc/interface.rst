@@ -33,16 +33,22 @@ Clocks and resets
    * - ``test_mode``
      - in
      - 1 selects ``scan_clk`` for every register and opens every clock gate; 0 in functional use
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional use
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - 40 scan chains, stitched after placement (``scan_out`` is low in the RTL)
 
 Each reset passes a two-flop synchroniser in its own domain and then two more plain flops, so that the logic of the
-domain sees both its assertion and its release on a clock edge. The core logic is in reset from the fourth ``clk``
+domain sees both its assertion and its release on a clock edge. The core logic is in reset from the second ``clk``
 edge after ``rst_n`` falls until the fourth edge after it rises. A reset of one domain leaves the other running:
 
 * A core reset drops every packet in the block, ends a running drain at once without ``drn_last``, clears the
   registers of the core domain (``BASE``, seeds, counters, drain and BIST state) and leaves the gradient buffer
   undefined. The sender's credit count and the DMA's transfer belong to the core reset domain, so both must be reset
-  with it. After release the block returns 64 credits, one per cycle, starting after the reset term (four further
-  cycles) has ended.
+  with it. After release, once the reset term (four further cycles) has ended, ``crd_return`` rises at the ninth
+  ``clk`` edge after ``rst_n`` rises and stays high for 64 cycles, one credit each.
 * An AXI reset ends the AXI transaction in progress without a response and leaves all core state and all traffic
   untouched. A command whose request had reached the core before the reset is carried out once; none is repeated or
   invented.
@@ -135,8 +141,9 @@ ends. Whether a packet accepted in the few cycles around the start is added befo
 specified, so software that needs an exact cut stops sending and waits for its credits before it starts the drain.
 
 A drain start is refused with SLVERR and has no effect if ``DRAIN_COUNT`` is 0, if
-``DRAIN_FIRST + DRAIN_COUNT - 1`` exceeds 2047, or if a drain or the BIST is running. A running drain keeps the
-first line, count and clear flag that it started with, whatever is written later.
+``DRAIN_FIRST + DRAIN_COUNT - 1`` exceeds 2047, or if a drain or the BIST is running. A drain runs, and
+``STATUS[0]`` is set, until its last line has been taken on ``drn_``. A running drain keeps the first line, count and
+clear flag that it started with, whatever is written later.
 
 Register port
 -------------
@@ -164,8 +171,9 @@ response is OKAY (0) or SLVERR (2).
      - ``STATUS``
      - RO
      - 0
-     - [0] drain running, [1] BIST running, [2] BIST done (cleared by a BIST start), [3] BIST failed, [4] a packet is
-       outstanding, [13:8] lowest failing SRAM
+     - [0] drain running, [1] BIST running, [2] BIST done (cleared by a BIST start), [3] BIST failed, [4] set from the
+       second cycle after a packet is accepted until the cycle after its tag is freed, which is at least one cycle
+       before its credit leaves, [13:8] lowest failing SRAM
    * - 0x008
      - ``BASE``
      - RW
@@ -180,12 +188,12 @@ response is OKAY (0) or SLVERR (2).
      - ``DRAIN_FIRST``
      - RW
      - 0
-     - [10:0] first line of the next drain
+     - [10:0] first line of the next drain. Bits 31 to 11 are not stored and read as 0.
    * - 0x024
      - ``DRAIN_COUNT``
      - RW
      - 0
-     - [11:0] number of lines of the next drain
+     - [11:0] number of lines of the next drain. Bits 31 to 12 are not stored and read as 0.
    * - 0x028
      - ``DRAIN_CTRL``
      - WO
@@ -227,9 +235,9 @@ The failing SRAM number is 0 to 8 for FIFO SRAMs 0 to 8, and ``9 + 9s + k`` for 
 cleared only by a core reset.
 
 An access to an unmapped or unaligned address, and a write to a read-only register, completes with SLVERR and has no
-effect, and a read of it returns 0. A write with ``WSTRB`` all zero to a writable register completes with OKAY and
-writes nothing. Otherwise ``WSTRB`` is ignored and the whole register is written. A write of ``DRAIN_CTRL`` or
-``BIST_CTRL`` with bit 0 clear completes with OKAY and has no effect.
+effect. Every read that is answered with SLVERR returns 0. A write with ``WSTRB`` all zero to a writable register
+completes with OKAY and writes nothing. Otherwise ``WSTRB`` is ignored and the whole register is written. A write of
+``DRAIN_CTRL`` or ``BIST_CTRL`` with bit 0 clear completes with OKAY and has no effect.
 
 Every register but ``ID`` lives in the core domain. The AXI domain passes each such access to the core domain as a
 request toggle with a held address and data, and the core answers with a toggle and a held response. The outcomes
@@ -241,7 +249,9 @@ where an access meets another event are as follows.
    * - Case
      - Outcome
    * - access to a core register while the core domain is in reset
-     - SLVERR, no effect; ``ID`` reads OKAY throughout
+     - An access is judged in the ``axi_clk`` cycle after its last channel is taken (a read taken with a write, in the
+       cycle after the write's response is taken). If the core logic is in reset then, the access gets SLVERR and has
+       no effect, whatever ``WSTRB``. ``ID`` reads OKAY throughout.
    * - core reset while an access waits for the core
      - SLVERR and no effect if the core had not acted; OKAY if it acted in a cycle before its reset, whose effect the
        reset then clears
@@ -258,7 +268,7 @@ where an access meets another event are as follows.
        which of the groups in flight see the old or the new seed is not specified
    * - ``BASE`` write during traffic
      - applies to packets accepted after the write reaches the core domain; the boundary is not specified
-   * - BIST start with a packet outstanding, a packet in the FIFO, a drain or a BIST running
+   * - BIST start while ``STATUS[0]``, ``STATUS[1]`` or ``STATUS[4]`` is set
      - SLVERR, no effect
    * - drain start during a drain or the BIST
      - SLVERR, no effect
@@ -266,15 +276,14 @@ where an access meets another event are as follows.
 Memory BIST
 -----------
 
-A write of ``BIST_CTRL`` with bit 0 set starts a March C- test of all 45 SRAMs at once, if no packet is outstanding, the
-FIFO is empty and no drain or BIST runs. These conditions are taken from registered state, which covers packets
-offered up to two cycles before the cycle ``k`` in which the core acts on the write. Packets offered in cycles
-``k - 1`` to ``k + 1`` are accepted, credited and added before the March test starts. Packets offered from cycle
-``k + 2`` until the cycle after ``STATUS[1]`` falls are ignored, not credited, and counted in ``CNT_REFUSED``, so
-every packet offered after the write's response is refused. ``STATUS[1]`` is set from cycle ``k + 2`` until every SRAM
-has finished, then ``STATUS[2]`` is set, with ``STATUS[3]`` and ``STATUS[13:8]`` giving the result. ``STATUS[4]``
-follows the tags two cycles late. The test overwrites the FIFO, the replay buffers and the
-gradient buffer, so a core reset must follow it before traffic. The same holds after scan test.
+A write of ``BIST_CTRL`` with bit 0 set starts a March C- test of all 45 SRAMs at once, if ``STATUS[0]``,
+``STATUS[1]`` and ``STATUS[4]`` are all 0 in the cycle ``k`` in which the core acts on the write. In cycle ``k``,
+``STATUS[4]`` covers the packets offered up to cycle ``k - 2``. Packets offered in cycles ``k - 1`` to ``k + 1`` are
+accepted, credited and added before the March test starts. Packets offered from cycle ``k + 2`` until the cycle
+after ``STATUS[1]`` falls are ignored, not credited, and counted in ``CNT_REFUSED``, so every packet offered after
+the write's response is refused. ``STATUS[1]`` is set from cycle ``k + 2`` until every SRAM has finished, then
+``STATUS[2]`` is set, with ``STATUS[3]`` and ``STATUS[13:8]`` giving the result. The test overwrites the FIFO, the
+replay buffers and the gradient buffer, so a core reset must follow it before traffic. The same holds after scan test.
 
 Slice ports
 -----------
@@ -362,9 +371,12 @@ The slice never stalls its input. An op presented in cycle ``c`` is captured at 
 an add is written at the end of cycle ``c + 9``, the cycle in which ``done_valid`` is high, so the group latency is 9
 cycles. A drain read returns its word on ``out_`` in cycle ``c + 5``. A seed load presented in cycle ``c`` replaces the
 generators' state at the end of cycle ``c + 1``, so a group that rounds in cycle ``c + 1`` uses the old state and its
-step is lost to the load. ``evt_park`` is high in the cycle after the op's S1 cycle.
+step is lost to the load. ``evt_group`` is high with ``done_valid``, and ``evt_park`` is high in the cycle after the S1
+cycle of every op that parks, drain ops included.
 
 The slice registers ``rst_n`` like its other ports, so a reset acts one cycle after ``rst_n`` changes. Every op and
 table entry inside is dropped, the generators load the reset seed, and words that were being written hold undefined
 values. The slice takes ops again from the second cycle in which ``rst_n`` is high, which the top always respects
-because it sends nothing until its own reset term has ended. ``busy`` is high from cycle ``c + 1`` until the cycle after the item has left every register of the slice.
+because it sends nothing until its own reset term has ended. ``busy`` is high from cycle ``c + 1`` through the first
+cycle in which no register of the slice holds the item, so an add without contention keeps it high from ``c + 1``
+through ``c + 10``.

@@ -127,10 +127,10 @@ Each element is added and rounded by one lane, in this order:
 5. A masked element keeps its stored value exactly.
 
 Each lane has a 32-bit xorshift generator (shifts 13 left, 17 right, 5 left). The random bits are the low sixteen
-bits of its state, and the state steps once each time the lane processes an enabled element of an add, whatever its
-value. Lane ``i`` of a slice loads ``seed ^ (0x9E3779B9 * (i + 1))`` (32-bit product), or ``0x9E3779B9 * (i + 1)``
-alone where that would be zero, so that no generator is ever zero. A reset loads them with a seed of 0, and a write of
-``SEEDn`` loads slice ``n``. A load wins over a step in the same cycle.
+bits of its state before the step, and the state steps once each time the lane processes an enabled element of an
+add, whatever its value. Lane ``i`` of a slice loads ``seed ^ (0x9E3779B9 * (i + 1))`` (32-bit product), or
+``0x9E3779B9 * (i + 1)`` alone where that would be zero, so that no generator is ever zero. A reset loads them with
+a seed of 0, and a write of ``SEEDn`` loads slice ``n``. A load wins over a step in the same cycle.
 
 Ingress, credits and completion
 -------------------------------
@@ -413,7 +413,7 @@ Reset, seed and drain timing
 The slice registers ``rst_n`` like its other ports, so its reset acts one cycle after the pin changes and the slice
 takes ops again from the second cycle in which ``rst_n`` is high. A seed load replaces the generators' state at the
 end of the cycle after it is presented, and a step in that cycle is lost to the load. ``evt_park`` is high in the
-cycle after the op's S1 cycle.
+cycle after the S1 cycle of every op that parks, drain ops included.
 
 Sizes and budgets
 -----------------
@@ -486,8 +486,8 @@ over packets 257 to 320 of 1,280. A word that is written in every cycle (a hot a
 every seven cycles, since the next group of that word issues when the previous one has left S7.
 
 A drain line takes about ten cycles from its request to its release from the assembler, which has eight line slots,
-so a drain delivers about 0.8 lines per cycle while ``drn_ready`` stays high (2,048 lines in 2,558 cycles in the
-top testbench).
+so a drain delivers about 0.8 lines per cycle while ``drn_ready`` stays high (2,048 lines in 2,558 cycles from the
+first line to the last in the top testbench).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
