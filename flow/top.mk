@@ -145,41 +145,36 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/5_1_grt_shift.odb
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=detail_route FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) LOG_NAME=5_2_route
 
-# Timing ECO on the routed top, in mbist, shift and then func
+# Routed fixes and timing ECO on the routed top
+# The fix stage (flow/scripts/eco_fix.tcl) comes first, because its buffers and moves change timing that the three
+# mode passes then repair, func last.
 .PHONY: eco-top
 eco-top: $(TOP_OUT)/5_eco.odb
 
-$(TOP_OUT)/5_3_eco_mbist.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+$(TOP_OUT)/5_3_fix.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco_fix.tcl flow/scripts/eco_route.tcl \
   flow/scripts/extract.tcl flow/scripts/parasitics.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_2_route.odb \
-	  LOG_NAME=5_3_eco_mbist_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_2_route.odb ECO_TO=5_3_eco_mbist.odb LOG_NAME=5_3_eco_mbist
-
-$(TOP_OUT)/5_4_eco_shift.odb: $(TOP_OUT)/5_3_eco_mbist.odb
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_3_eco_mbist.odb \
-	  LOG_NAME=5_4_eco_shift_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=shift FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_3_eco_mbist.odb ECO_TO=5_4_eco_shift.odb LOG_NAME=5_4_eco_shift
-
-$(TOP_OUT)/5_5_eco_func.odb: $(TOP_OUT)/5_4_eco_shift.odb
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_4_eco_shift.odb \
-	  LOG_NAME=5_5_eco_func_extract
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_4_eco_shift.odb ECO_TO=5_5_eco_func.odb LOG_NAME=5_5_eco_func
-
-# Electrical, clock and supply fixes on the routed wires (flow/scripts/eco_fix.tcl), then func again
-$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_5_eco_func.odb flow/scripts/eco_fix.tcl
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_5_eco_func.odb \
-	  LOG_NAME=5_6_fix_extract
+	  LOG_NAME=5_3_fix_extract
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco_fix SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_5_eco_func.odb ECO_TO=5_6_fix.odb LOG_NAME=5_6_fix
+	  ECO_FROM=5_2_route.odb ECO_TO=5_3_fix.odb LOG_NAME=5_3_fix
 
-$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_6_fix.odb
-	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_6_fix.odb \
-	  LOG_NAME=5_7_eco_func_extract
+$(TOP_OUT)/5_4_eco_mbist.odb: $(TOP_OUT)/5_3_fix.odb flow/scripts/eco.tcl
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_3_fix.odb \
+	  LOG_NAME=5_4_eco_mbist_extract
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
+	  ECO_FROM=5_3_fix.odb ECO_TO=5_4_eco_mbist.odb LOG_NAME=5_4_eco_mbist
+
+$(TOP_OUT)/5_5_eco_shift.odb: $(TOP_OUT)/5_4_eco_mbist.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_4_eco_mbist.odb \
+	  LOG_NAME=5_5_eco_shift_extract
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=shift FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
+	  ECO_FROM=5_4_eco_mbist.odb ECO_TO=5_5_eco_shift.odb LOG_NAME=5_5_eco_shift
+
+$(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_5_eco_shift.odb
+	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_5_eco_shift.odb \
+	  LOG_NAME=5_6_eco_func_extract
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_6_fix.odb ECO_TO=5_eco.odb LOG_NAME=5_7_eco_func
+	  ECO_FROM=5_5_eco_shift.odb ECO_TO=5_eco.odb LOG_NAME=5_6_eco_func
 
 # Top fill, final database and GDS with the slices' layout
 final-top: $(TOP_OUT)/final.gds

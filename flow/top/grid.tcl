@@ -36,11 +36,32 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Straps at the cut row ends
+# Rows end at the slices' outlines and the FIFO SRAMs' keep-outs. Where an end falls just short of a regular M5
+# strap, the first 5.2 um of the row is fed along its rails alone, and the FIFO SRAMs' clock gates placed there had
+# the top's worst drop (1.60%). Each cut end gets a strap pair of its own just inside the row, as in the slice.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > [$core xMin]} {
+    lappend ends [expr {([$box xMin] - [$core xMin]) / double($dbu) + 0.2}]
+  }
+  if {[$box xMax] < [$core xMax]} {
+    lappend ends [expr {([$box xMax] - [$core xMin]) / double($dbu) - 0.55}]
+  }
+}
+foreach offset [lsort -real -unique $ends] {
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [format %.3f $offset] \
+    -number_of_straps 1 -snap_to_grid
+}
+puts "grid: M5 strap pairs at [llength [lsort -real -unique $ends]] cut row ends"
+
 # Straps over the whole block
 # M7 runs across the slices and picks up their M6 supply pins. M7 straps must sit on tracks and use a width from
 # the layer's table, so the pair spacing and the pitch are whole multiples of the 0.064 um track pitch. At a pitch
 # of 10.88 um the slices' supply current crowded into the few M7 straps near their centres.
-set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set die_x [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
