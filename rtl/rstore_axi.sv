@@ -142,6 +142,8 @@ module rstore_axi (
   assign free_next = !launching_next && !waiting_next && !bvalid_next && !rvalid_next;
 
   // Update the channel state
+  // A write channel stays open while the write's other half is held, even with a read address held, because the
+  // read can start only after that write.
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_held <= 1'b0;
@@ -162,7 +164,7 @@ module rstore_axi (
       waiting <= waiting_next;
       bvalid_q <= bvalid_next;
       rvalid_q <= rvalid_next;
-      awready_q <= free_next && !aw_held_next && !ar_held_next;
+      awready_q <= free_next && !aw_held_next && (w_held_next || !ar_held_next);
       wready_q <= free_next && !w_held_next && (aw_held_next || !ar_held_next);
       arready_q <= free_next && !ar_held_next && !aw_held_next && !w_held_next;
     end
