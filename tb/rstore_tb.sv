@@ -39,6 +39,7 @@ module rstore_tb;
   localparam int DATA_EXACT = 0;
   localparam int DATA_RANDOM = 1;
   localparam int DATA_SPECIAL = 2;
+  localparam int DATA_GRADIENT = 3;
 
   // Drain ready patterns
   localparam int READY_ALWAYS = 0;
@@ -398,6 +399,15 @@ module rstore_tb;
     return {x[31], 8'(124 + (x[30:23] % 7)), x[22:0]};
   endfunction
 
+  // Gradient partial sum
+  // Exponents run evenly from 2^-14 to 2^1, about five decades around the 2^-10 to 2^0 where most gradient
+  // partials fall, so that the lanes see both small and large alignment shifts and cancellation of either sign.
+  function automatic logic [31:0] random_gradient();
+    logic [31:0] x;
+    x = random32();
+    return {x[31], 8'(113 + x[26:23]), x[22:0]};
+  endfunction
+
   // Pick from zeros, subnormals, extremes, infinities and NaNs
   function automatic logic [31:0] random_special();
     logic [31:0] x;
@@ -620,6 +630,8 @@ module rstore_tb;
           p.data[32 * index +: 32] = exact_partial(int'(g), e);
         else if (kind == DATA_RANDOM)
           p.data[32 * index +: 32] = random_normal();
+        else if (kind == DATA_GRADIENT)
+          p.data[32 * index +: 32] = random_gradient();
         else
           p.data[32 * index +: 32] = random_special();
       end
@@ -1081,6 +1093,177 @@ module rstore_tb;
     end
   endtask
 
+  // Order of a raced read against its write
+  localparam int ORDER_READ_FIRST = 0;
+  localparam int ORDER_WRITE_FIRST = 1;
+  localparam int ORDER_SPLIT = 2;
+  localparam int RACE_CYCLES = 200;
+
+  // Order that the AXI cycles of the handshakes give, with -1 for a channel not taken yet
+  // A read taken together with AW or W, or after both, comes after the write. A read taken before either half is in
+  // progress at once, so it comes first. A read taken between the two halves may come either way.
+  function automatic int race_order(int aw_cycle, int w_cycle, int ar_cycle);
+    if ((ar_cycle == aw_cycle) || (ar_cycle == w_cycle))
+      return ORDER_WRITE_FIRST;
+    if ((aw_cycle >= 0) && (aw_cycle < ar_cycle) && (w_cycle >= 0) && (w_cycle < ar_cycle))
+      return ORDER_WRITE_FIRST;
+    if (((aw_cycle < 0) || (aw_cycle > ar_cycle)) && ((w_cycle < 0) || (w_cycle > ar_cycle)))
+      return ORDER_READ_FIRST;
+    return ORDER_SPLIT;
+  endfunction
+
+  // Race a write and a read of one register
+  // Each channel raises its valid in its own AXI cycle after the start and holds it until taken. A port that has not
+  // finished both accesses after RACE_CYCLES is reported and left hung for the caller to reset.
+  task automatic axi_race(input logic [11:0] addr, input logic [31:0] old_value, input logic [31:0] new_value,
+                          input int aw_at, input int w_at, input int ar_at, output int order, output bit hung,
+                          output string taken);
+    int aw_cycle;
+    int w_cycle;
+    int ar_cycle;
+    int b_cycle;
+    int r_cycle;
+    int b_held;
+    int r_held;
+    logic [1:0] held_bresp;
+    logic [33:0] held_beat;
+    bit write_busy;
+    bit read_busy;
+    string name;
+    string missing;
+    string channels [5];
+    int cycles_of [5];
+    channels = '{"AW", "W", "AR", "B", "R"};
+    aw_cycle = -1;
+    w_cycle = -1;
+    ar_cycle = -1;
+    b_cycle = -1;
+    r_cycle = -1;
+    b_held = 0;
+    r_held = 0;
+    held_bresp = 2'bxx;
+    held_beat = 'x;
+    order = ORDER_SPLIT;
+    hung = 1'b0;
+    name = $sformatf("0x%03h with AW at %0d, W at %0d, AR at %0d", addr, aw_at, w_at, ar_at);
+    axi_write_open = 1'b1;
+    axi_read_open = 1'b1;
+    for (int c = 0; c < RACE_CYCLES; c++) begin
+      axi_tick();
+
+      // Drive this cycle
+      s_axi_awvalid = (aw_cycle < 0) && (c >= aw_at);
+      s_axi_awaddr = addr;
+      s_axi_wvalid = (w_cycle < 0) && (c >= w_at);
+      s_axi_wdata = new_value;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = (ar_cycle < 0) && (c >= ar_at);
+      s_axi_araddr = addr;
+      s_axi_bready = (b_cycle < 0) && (b_held >= axi_response_delay);
+      s_axi_rready = (r_cycle < 0) && (r_held >= axi_response_delay);
+      #0.01;
+
+      // Keep every ready low while an access is in progress
+      write_busy = (aw_cycle >= 0) && (w_cycle >= 0) && (b_cycle < 0);
+      read_busy = (ar_cycle >= 0) && (r_cycle < 0)
+                  && ((b_cycle >= 0) || (race_order(aw_cycle, w_cycle, ar_cycle) == ORDER_READ_FIRST));
+      if ((write_busy || read_busy)
+          && ((s_axi_awready === 1'b1) || (s_axi_wready === 1'b1) || (s_axi_arready === 1'b1)))
+        report_ready($sformatf("%s: a ready is high in cycle %0d while the %s is in progress", name, c,
+                               write_busy ? "write" : "read"));
+
+      // Take the write response
+      if (s_axi_bvalid === 1'b1) begin
+        if ((aw_cycle < 0) || (w_cycle < 0))
+          report_error($sformatf("%s: BVALID in cycle %0d before both AW and W were taken", name, c));
+        if ((b_held > 0) && (s_axi_bresp !== held_bresp))
+          report_error($sformatf("%s: BRESP changed while BREADY was low", name));
+        held_bresp = s_axi_bresp;
+        if (s_axi_bready) begin
+          b_cycle = c;
+          axi_write_open = 1'b0;
+          if (s_axi_bresp !== RESP_OKAY)
+            report_error($sformatf("%s: BRESP %b, expected OKAY", name, s_axi_bresp));
+        end else begin
+          b_held++;
+        end
+      end else if ((b_held > 0) && (b_cycle < 0)) begin
+        report_error($sformatf("%s: BVALID fell before BREADY", name));
+      end
+
+      // Take the read data, which must follow the write's response when the write goes first
+      if (s_axi_rvalid === 1'b1) begin
+        if (ar_cycle < 0)
+          report_error($sformatf("%s: RVALID in cycle %0d before AR was taken", name, c));
+        else if ((race_order(aw_cycle, w_cycle, ar_cycle) == ORDER_WRITE_FIRST) && ((b_cycle < 0) || (b_cycle == c)))
+          report_error($sformatf("%s: RVALID in cycle %0d before the write's response was taken", name, c));
+        if ((r_held > 0) && ({s_axi_rresp, s_axi_rdata} !== held_beat))
+          report_error($sformatf("%s: RDATA or RRESP changed while RREADY was low", name));
+        held_beat = {s_axi_rresp, s_axi_rdata};
+        if (s_axi_rready && (ar_cycle >= 0)) begin
+          r_cycle = c;
+          axi_read_open = 1'b0;
+          order = race_order(aw_cycle, w_cycle, ar_cycle);
+          if (s_axi_rresp !== RESP_OKAY)
+            report_error($sformatf("%s: RRESP %b, expected OKAY", name, s_axi_rresp));
+          if ((order == ORDER_WRITE_FIRST) && (s_axi_rdata !== new_value))
+            report_error($sformatf("%s: the read goes after the write but returns %08h, expected the new value %08h",
+                                   name, s_axi_rdata, new_value));
+          if ((order == ORDER_READ_FIRST) && (s_axi_rdata !== old_value))
+            report_error($sformatf("%s: the read goes first but returns %08h, expected the old value %08h",
+                                   name, s_axi_rdata, old_value));
+          if ((order == ORDER_SPLIT) && (s_axi_rdata !== old_value) && (s_axi_rdata !== new_value))
+            report_error($sformatf("%s: read returns %08h, neither the old value %08h nor the new one %08h", name,
+                                   s_axi_rdata, old_value, new_value));
+        end else begin
+          r_held++;
+        end
+      end else if ((r_held > 0) && (r_cycle < 0)) begin
+        report_error($sformatf("%s: RVALID fell before RREADY", name));
+      end
+
+      // Record the handshakes of this cycle
+      if (s_axi_awvalid && (s_axi_awready === 1'b1))
+        aw_cycle = c;
+      if (s_axi_wvalid && (s_axi_wready === 1'b1))
+        w_cycle = c;
+      if (s_axi_arvalid && (s_axi_arready === 1'b1))
+        ar_cycle = c;
+      if ((b_cycle >= 0) && (r_cycle >= 0))
+        break;
+    end
+    cycles_of = '{aw_cycle, w_cycle, ar_cycle, b_cycle, r_cycle};
+
+    // List the handshakes, and name what is missing
+    taken = "";
+    missing = "";
+    foreach (cycles_of[n]) begin
+      if (cycles_of[n] >= 0)
+        taken = {taken, (taken == "") ? "" : ", ", $sformatf("%s in cycle %0d", channels[n], cycles_of[n])};
+      else
+        missing = {missing, " ", channels[n]};
+    end
+    if (missing == "")
+      return;
+    axi_idle();
+    report_error($sformatf("%s: port hung, no handshake on%s within %0d AXI cycles (taken: %0s)", name, missing,
+                           RACE_CYCLES, (taken == "") ? "none" : taken));
+    hung = 1'b1;
+  endtask
+
+  // Reset the AXI domain to free a hung port, so that the run goes on
+  task automatic axi_recover();
+    step("AXI reset to free the hung register port");
+    axi_tick();
+    #(period_ns * 0.2);
+    axi_rst_n = 1'b0;
+    axi_cycles(12);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+    axi_cycles(8);
+    core_accesses = 0;
+  endtask
+
 
   // Register access with an expected response
   task automatic reg_write_resp(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected);
@@ -1333,18 +1516,33 @@ module rstore_tb;
       report_error("reference: -3 * 4");
   endtask
 
+  // Fill every line with gradients, so that the power workloads add to nonzero values
+  task automatic fill_buffer();
+    step("fill every line with gradients");
+    for (int line = 0; line < LINES; line++)
+      send(make_packet(base_reg + 32'(2 * line), 16'hFFFF, DATA_GRADIENT, 0));
+    wait_quiet(20 * LINES);
+    cycles(20);
+  endtask
+
   // Sustained workload
+  // The measured packets are drawn before the fill, which keeps their addresses and timing those of a run without it.
   task automatic test_workload();
     longint first;
     int packets;
+    packet_t measured[$];
     packets = 1280;
     power_up();
     clear_all();
     cycles(20);
-    step($sformatf("send %0d packets on uniform random addresses", packets));
+    for (int n = 0; n < packets; n++)
+      measured.push_back(make_packet(base_reg + random_below(GROUPS - 1), workload_mask(), DATA_GRADIENT, 0));
+    fill_buffer();
+    step($sformatf("send %0d packets of gradients on uniform random addresses", packets));
     accept_cycle.delete();
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    send_uniform(packets, 0);
+    foreach (measured[n])
+      send(measured[n]);
     wait_quiet(40 * packets);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     if (accept_cycle.size() >= 320) begin
@@ -2211,6 +2409,70 @@ module rstore_tb;
     check_counters();
   endtask
 
+  // Race reads against writes of the same register
+  task automatic race_registers();
+    logic [31:0] current;
+    logic [31:0] next;
+    logic [11:0] addr;
+    int order;
+    bit hung;
+    string taken;
+    int lags [2];
+    int counts [3];
+    int hangs;
+
+    // Raise W and AR of BASE together on the idle port, AW after them
+    reg_read(ADDR_BASE, current);
+    lags = '{1, 3};
+    foreach (lags[n]) begin
+      step($sformatf("W and AR of BASE raised in cycle 0, AW in cycle %0d", lags[n]));
+      next = current ^ (random32() | 32'h1);
+      axi_race(ADDR_BASE, current, next, lags[n], 0, 0, order, hung, taken);
+      if (hung) begin
+        axi_recover();
+        reg_read(ADDR_BASE, current);
+      end else begin
+        step($sformatf("write and read of BASE done, read %0s: %s",
+                       (order == ORDER_WRITE_FIRST) ? "after the write" : "not after the write", taken));
+        current = next;
+      end
+    end
+    base_reg = current;
+
+    // Sweep the valids over 0 to 3 cycles each
+    // BASE takes its responses at once, SEED3 holds them off for two cycles.
+    for (int pass = 0; pass < 2; pass++) begin
+      addr = (pass == 0) ? ADDR_BASE : ADDR_SEED0 + 12'hC;
+      axi_response_delay = 2 * pass;
+      step($sformatf("AW, W and AR of 0x%03h raised 0 to 3 cycles apart, responses held off %0d cycles", addr,
+                     axi_response_delay));
+      counts = '{0, 0, 0};
+      hangs = 0;
+      reg_read(addr, current);
+      for (int aw_at = 0; aw_at < 4; aw_at++)
+        for (int w_at = 0; w_at < 4; w_at++)
+          for (int ar_at = 0; ar_at < 4; ar_at++) begin
+            next = current ^ (random32() | 32'h1);
+            axi_race(addr, current, next, aw_at, w_at, ar_at, order, hung, taken);
+            if (hung) begin
+              hangs++;
+              axi_recover();
+              reg_read(addr, current);
+            end else begin
+              counts[order]++;
+              current = next;
+            end
+          end
+      step($sformatf("64 races: read after the write %0d, before it %0d, between its halves %0d, hung %0d",
+                     counts[ORDER_WRITE_FIRST], counts[ORDER_READ_FIRST], counts[ORDER_SPLIT], hangs));
+      if (pass == 0)
+        base_reg = current;
+      else
+        model_seed(3, current);
+    end
+    axi_response_delay = 0;
+  endtask
+
   // Register port
   task automatic test_regs();
     logic [31:0] data;
@@ -2238,6 +2500,7 @@ module rstore_tb;
     reg_check(ADDR_CNT_DROPPED, 32'h0);
     reg_check(ADDR_CNT_REFUSED, 32'h0);
     reg_check(ADDR_STATUS, 32'h0);
+    race_registers();
 
     step("read and write every RW register");
     for (int order = 0; order < 3; order++) begin
@@ -2408,17 +2671,21 @@ module rstore_tb;
   task automatic test_partial();
     longint start;
     int packets;
+    packet_t measured[$];
     packets = 640;
     power_up();
     clear_all();
     cycles(20);
-    step("one slice at a quarter of the ingress rate");
-    start = sent_total;
     for (int n = 0; n < packets; n++) begin
       logic [15:0] mask;
       mask = (random_below(8) == 0) ? (16'(random32()) | 16'h0001) & 16'h00FF : 16'h00FF;
-      send(make_packet(base_reg + 4 * random_below(GROUPS / 4), mask, DATA_EXACT, 4));
+      measured.push_back(make_packet(base_reg + 4 * random_below(GROUPS / 4), mask, DATA_GRADIENT, 4));
     end
+    fill_buffer();
+    step("gradients into one slice at a quarter of the ingress rate");
+    start = sent_total;
+    foreach (measured[n])
+      send(measured[n]);
     wait_sent(start + 64, 4000);
     $display("FIGURE partial_start_ns %0d", longint'($realtime));
     wait_sent(start + packets - 32, 4 * packets + 2000);
