@@ -293,7 +293,9 @@ Power and IR figures
 
 The figures below are those of the results table in the project overview, section Targets and results, each with
 the run that made it. The workload figures come from the top's database after its second routed ECO and the
-signed-off slice, with the SRAM clock gates in place.
+slice signed off before it, with the SRAM clock gates in place, and from the earlier power workloads, whose partial
+sums left mantissa bits 19 to 0 at zero. They are to be measured again on the rebuilt top, whose power workloads
+send random FP32 gradients.
 
 .. list-table::
    :header-rows: 1
@@ -343,10 +345,11 @@ ends*).
 Open items
 ----------
 
-The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/slice-rebuild.rst``). The top, rebuilt on
-that slice, is routed with no violation, has been through its routed ECO, and its whole sign-off run passed DRC, LVS,
-routing, port register skew, power and every function check (``runs/top-signoff.rst``). The complete sign-off has
-not yet been run in one piece from a clean checkout.
+The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/rebuild-bist-axi.rst``). The top is
+being laid out again on that slice, for the BIST select's path, which ``mbist`` now times, and the register port's
+mend. The top items below give the layout before that rebuild, whose whole sign-off run passed DRC, LVS, routing,
+port register skew, power and every function check (``runs/top-signoff.rst``). The complete sign-off has not yet
+been run in one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +357,7 @@ not yet been run in one piece from a clean checkout.
    * - Item
      - State
    * - slice hold margin
-     - The signed-off slice's hold slack is 3.3 ps at the fast corner, under the 6 ps that the specification keeps
+     - The signed-off slice's hold slack is 3.8 ps at the fast corner, under the 6 ps that the specification keeps
        inside the slice for flat timing.
    * - slice timing model
      - The signed-off slice's model gives ``evt_group`` 33.8 ps earlier at the slow corner than its routed

@@ -525,3 +525,13 @@ on extracted wires; earlier stages use estimated wires.
      - 
      - 
      - ``top-eco-fix.rst``
+   * - slice rebuilt with the BIST select timed in mbist (flow of ``ee599f8``)
+     - slice
+     - whole sign-off run, SIGNOFF PASS
+     - +3.9 / +3.9 ps
+     - 0
+     - +3.8 ps
+     - 
+     - 0
+     - 5,761 + 6,788 um\ :sup:`2`
+     - ``rebuild-bist-axi.rst``

@@ -20,15 +20,15 @@ rstore,synth_cells,25846
 rstore,timed_endpoints,56824
 rstore,wire_length_um,860547
 rstore_slice,bench_group_latency_cycles,9
-rstore_slice,cell_area_um2,5754.24
+rstore_slice,cell_area_um2,5761.29
 rstore_slice,core_area_um2,22061.1
 rstore_slice,die_area_um2,22720.1
 rstore_slice,excepted_endpoints,0
 rstore_slice,exceptions,5
-rstore_slice,hold_slack_ns,0.003258
+rstore_slice,hold_slack_ns,0.003773
 rstore_slice,period_ns,0.8333
-rstore_slice,power_mw,63.66
-rstore_slice,setup_slack_ns,0.009249
+rstore_slice,power_mw,63.6695
+rstore_slice,setup_slack_ns,0.003872
 rstore_slice,synth_cells,38297
-rstore_slice,timed_endpoints,41121
-rstore_slice,wire_length_um,291949
+rstore_slice,timed_endpoints,41130
+rstore_slice,wire_length_um,292318
