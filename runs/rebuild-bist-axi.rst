@@ -69,3 +69,41 @@ BUFx24 load buffers) to +342.3 ps (bank 2). The project's own scripts on the sli
 chains and the layout figures pass (insertion delay 174.6 to 249.7 ps at the registers, SLVT 8.9%); the view check
 fails on ``evt_group`` alone (33.8 ps at SS, 17.6 ps at FF, 24.1 ps at TT), as before, because the slice has no
 output buffer of its own on that port yet.
+
+Top
+---
+
+``make final-top`` on the signed-off slice's views (4 threads through the tree, 8 for the global route, 12 for
+the detailed route and the routed stages) ran synthesis to the tree stages in 14 minutes (12:11 to 12:25). After the
+tree stages one endpoint missed setup in ``func`` and ``mbist`` by 78.4 ps: a scan link from a south band register
+through its lockup latch to ``req_wdata[1]/SI`` 130 um to the north, which the routed ECO repairs. The global route
+(not repaired at this level, as before) left 34 gcells over by one track and read setup -80.6 ps and hold -11.8 ps
+in ``func``. The detailed route ended clean after 13 passes in 1 h 44 min (22 passes and 3 h 05 min before). From
+pass 4 on its markers all stood within 5 um of the north-east corner of the west FIFO stack's top SRAM (x = 401 to
+405 um, y = 139 to 145 um), the spot that ``top-density.rst`` names.
+
+The routed fix stage, now first after the route::
+
+   eco_fix: 127 pins over the slew limit at the slow corner on the extracted wires
+   eco_fix: clock net clonenet_1_clk_axi, 34 sinks, 238.1 ps at the slowest
+   eco_fix: 65 pins over the slew limit at the slow corner on the global routes
+   eco_fix: 27 pins over the slew limit at the slow corner after repair
+   eco_fix: 6 pins over the slew limit at the slow corner after repairing the test control nets
+   eco_fix: 1 clock nets buffered
+   eco_fix: 0 clock cells moved off the rails' unfed ends
+   eco_fix: 5 resized, 69 added, 0 moved, 123 nets to route
+
+No clock gate or large clock buffer stands more than 1 um beyond its rails' outermost strap via any more, so the
+row-end pairs of the grid do what the stage's moves did. Its route stopped once on a pin without access
+(``u_assembler.entry_data_q[108]/SE``), freed the scan enable net there and ran again.
+
+The run again went wrong there. Its first attempt went from 1,679 markers to 77 in two passes and then stopped on
+``DRT-1231``; the retry in the same session then routed the whole die again (28,002 markers after its first pass,
+as many as the first detailed route) and ended after 40 passes (1 h 08 min) with 52 markers left, 31 of them
+shorts, spread over the block::
+
+   Error: eco_fix.tcl, 261 eco: 52 routing violations left, 0 before the ECO, see .../5_3_fix_drc.rpt
+
+The database after the detailed route (``5_2_route.odb``) is kept. The retry has to route only the ECO's nets, for
+example from a database written with the freed net in a new session, before the fix stage and the mode passes
+can run to the end. The top's sign-off run and the project's own scripts on it have not been run.

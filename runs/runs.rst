@@ -535,3 +535,14 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 5,761 + 6,788 um\ :sup:`2`
      - ``rebuild-bist-axi.rst``
+   * - top on the rebuilt slice, row-end straps, fix stage first (flow of ``ee599f8``)
+     - top
+     - detailed route clean (13 passes, 1 h 44 min); fix stage stopped with 52 violations after its retry rerouted
+       the die
+     - -80.6 ps (func, global route)
+     - 
+     - -11.8 ps (func, global route)
+     - 34 gcells over by one
+     - 0 (route), 52 (fix stage)
+     - 
+     - ``rebuild-bist-axi.rst``

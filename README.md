@@ -68,8 +68,11 @@ Open (each miss also stands in `signoff/pending`):
 - The top's layout for the BIST select and register port changes. It is being rebuilt on the signed-off slice with
   the flow of commit `ee599f8`, which also gives every cut row end an M5 strap pair of its own (for the VDD peak at
   the FIFO SRAMs' clock gates) and runs the routed fix stage (slew on the test control nets, a buffer on the copied
-  `axi_clk` clock mux's net, clock cells off unfed rail ends) before the mbist, shift and func ECO passes. Its
-  sign-off run and the project's own scripts on it are still to come. The layout before these changes ended its
+  `axi_clk` clock mux's net, clock cells off unfed rail ends) before the mbist, shift and func ECO passes. It is
+  routed with no violation (13 passes, 1 h 44 min). The fix stage's route stopped on a pin without access, and its
+  retry in the same session routed the whole die again and ended with 52 violations, so the stage failed; the retry
+  must route only the ECO's nets (`runs/rebuild-bist-axi.rst`). The sign-off run and the project's own scripts on
+  the new top are still to come. The layout before these changes ended its
   sign-off with setup -8.3 ps and hold -1.1 ps at one endpoint each, 64 pins over the slew limit, the copied clock
   net at 155.3 ps and the VDD drop at 1.60% (`runs/top-signoff.rst`).
 - The power figures, the IR maps and the top's IR drop with the random FP32 gradients of the power workloads. The
