@@ -152,29 +152,37 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb flow/scripts/detail_route.tcl
 eco-top: $(TOP_OUT)/5_eco.odb
 
 $(TOP_OUT)/5_3_fix.odb: $(TOP_OUT)/5_2_route.odb flow/scripts/eco_fix.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/extract.tcl flow/scripts/parasitics.tcl
+  flow/scripts/eco_retry.tcl flow/scripts/extract.tcl flow/scripts/parasitics.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_2_route.odb \
 	  LOG_NAME=5_3_fix_extract
+	rm -f $(TOP_OUT)/5_3_fix_retry.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco_fix SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_2_route.odb ECO_TO=5_3_fix.odb LOG_NAME=5_3_fix
+	  ECO_FROM=5_2_route.odb ECO_TO=5_3_fix.odb LOG_NAME=5_3_fix || \
+	  { $(call eco_retry,$(TOP_OUT),$(TOP_CONFIG),5_3_fix,5_2_route.odb,$(TOP_DETAIL_ROUTE_THREADS)); }
 
 $(TOP_OUT)/5_4_eco_mbist.odb: $(TOP_OUT)/5_3_fix.odb flow/scripts/eco.tcl
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_3_fix.odb \
 	  LOG_NAME=5_4_eco_mbist_extract
+	rm -f $(TOP_OUT)/5_4_eco_mbist_retry.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=mbist FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_3_fix.odb ECO_TO=5_4_eco_mbist.odb LOG_NAME=5_4_eco_mbist
+	  ECO_FROM=5_3_fix.odb ECO_TO=5_4_eco_mbist.odb LOG_NAME=5_4_eco_mbist || \
+	  { $(call eco_retry,$(TOP_OUT),$(TOP_CONFIG),5_4_eco_mbist,5_3_fix.odb,$(TOP_DETAIL_ROUTE_THREADS)); }
 
 $(TOP_OUT)/5_5_eco_shift.odb: $(TOP_OUT)/5_4_eco_mbist.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_4_eco_mbist.odb \
 	  LOG_NAME=5_5_eco_shift_extract
+	rm -f $(TOP_OUT)/5_5_eco_shift_retry.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=shift FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_4_eco_mbist.odb ECO_TO=5_5_eco_shift.odb LOG_NAME=5_5_eco_shift
+	  ECO_FROM=5_4_eco_mbist.odb ECO_TO=5_5_eco_shift.odb LOG_NAME=5_5_eco_shift || \
+	  { $(call eco_retry,$(TOP_OUT),$(TOP_CONFIG),5_5_eco_shift,5_4_eco_mbist.odb,$(TOP_DETAIL_ROUTE_THREADS)); }
 
 $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_5_eco_shift.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=extract FLOW_THREADS=$(ROUTE_THREADS) EXTRACT_DB=5_5_eco_shift.odb \
 	  LOG_NAME=5_6_eco_func_extract
+	rm -f $(TOP_OUT)/5_eco_retry.odb
 	$(FLOW_STAGE) CONFIG=$(TOP_CONFIG) STAGE=eco SIGNOFF_MODE=func FLOW_THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  ECO_FROM=5_5_eco_shift.odb ECO_TO=5_eco.odb LOG_NAME=5_6_eco_func
+	  ECO_FROM=5_5_eco_shift.odb ECO_TO=5_eco.odb LOG_NAME=5_6_eco_func || \
+	  { $(call eco_retry,$(TOP_OUT),$(TOP_CONFIG),5_eco,5_5_eco_shift.odb,$(TOP_DETAIL_ROUTE_THREADS)); }
 
 # Top fill, final database and GDS with the slices' layout
 final-top: $(TOP_OUT)/final.gds

@@ -111,6 +111,18 @@ proc eco_legalize {masters {moved {}}} {
   return [list $swapped $resized $added [llength $moved]]
 }
 
+# Count the violations that the routed database's own report lists
+proc eco_count_markers {from} {
+  set marker_report $::env(LEVEL_OUT)/reports/[file rootname $from]_drc.rpt
+  if {![file exists $marker_report]} {
+    return 0
+  }
+  set report [open $marker_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $markers
+}
+
 # Free the nets of the markers that the router left
 # Each net named in the routed database's own violation report is routed again with the touched ones. Returns the
 # number of markers in that report.
@@ -118,12 +130,11 @@ proc eco_free_marker_nets {from} {
   set block [ord::get_db_block]
   set freed [dict create]
   set marker_report $::env(LEVEL_OUT)/reports/[file rootname $from]_drc.rpt
-  set markers_before 0
+  set markers_before [eco_count_markers $from]
   if {[file exists $marker_report]} {
     set report [open $marker_report]
     set text [read $report]
     close $report
-    set markers_before [regexp -all -line {^\s*violation type:} $text]
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -159,25 +170,25 @@ proc eco_unrouted_nets {} {
 
 # Route the touched nets
 # The router keeps every existing wire and routes only the nets without one, then checks the whole layout. Its
-# violation count is the check of the ECO. When it still stops on a pin without access (DRT-1231), that pin's net
-# loses its wires too and the route is run again, at most three times. Violations that the routed database already
-# had may stay, but the ECO may add none.
+# violation count is the check of the ECO: violations that the routed database already had may stay, but the ECO may
+# add none. When the route stops on a pin without access (DRT-1231), that pin's net loses its wires, the database is
+# written to <to>_retry.odb and the stage fails; the level's makefile then runs eco_retry.tcl, which routes that
+# database in a new session. A second route inside the stopped session rerouted the whole top (28,002 violations
+# after its first pass, 52 left after 40 passes), because the router keeps the design that it had loaded.
 proc eco_detail_route {to markers_before} {
   set block [ord::get_db_block]
   file mkdir $::env(LEVEL_OUT)/reports
   set drc_report $::env(LEVEL_OUT)/reports/[file rootname $to]_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    # The log file holds the router's last lines only after the session ends, so its output is caught here.
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {!$failed} break
+  # The log file holds the router's last lines only after the session ends, so its output is caught here.
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {$failed} {
     set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not} $output]]
-    if {$attempt >= 3 || $pins eq ""} {
-      error "eco: detailed route stopped on attempt $attempt: $message"
+    if {$pins eq ""} {
+      error "eco: detailed route stopped: $message"
     }
-    global_route -start_incremental
     foreach line $pins {
       regexp {Pin (\S+) does not} $line -> pin_name
       set slash [string last / $pin_name]
@@ -198,7 +209,9 @@ proc eco_detail_route {to markers_before} {
         puts "eco: wires of [$net getName] removed for pin access at $pin_name"
       }
     }
-    global_route -end_incremental
+    set retry $::env(LEVEL_OUT)/[file rootname $to]_retry.odb
+    write_db $retry
+    error "eco: detailed route stopped on a pin without access; $retry written for a route in a new session"
   }
   set report [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
