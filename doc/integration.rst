@@ -292,10 +292,8 @@ Power and IR figures
 --------------------
 
 The figures below are those of the results table in the project overview, section Targets and results, each with
-the run that made it. The workload figures come from the top's database after its second routed ECO and the
-slice signed off before it, with the SRAM clock gates in place, and from the earlier power workloads, whose partial
-sums left mantissa bits 19 to 0 at zero. They are to be measured again on the rebuilt top, whose power workloads
-send random FP32 gradients.
+the run that made it. The workload figures come from the final top and the signed-off slice, with power workloads
+that send random FP32 gradients onto a filled buffer.
 
 .. list-table::
    :header-rows: 1
@@ -304,29 +302,27 @@ send random FP32 gradients.
      - Value
      - Run
    * - peak workload power
-     - 149.4 mW (101.5 mW standard cells, 47.9 mW SRAMs)
-     - ``scripts/power_figures.sh`` on the top after its second ECO (flow of commit ``90823a9``), run record *Power
-       figures compared*
+     - 182.2 mW (134.3 mW standard cells, 47.9 mW SRAMs)
+     - ``scripts/power_figures.sh`` on the final top (flow of commit ``f37dbc7``), run record *Both levels: rebuild
+       for the BIST select path and the register port*
    * - idle standard-cell power
-     - 6.98 mW, 6.9% of 101.5 mW (limit 15%)
+     - 17.6 mW, 13.1% of 134.3 mW (limit 15%)
      - same
    * - partial-load power
-     - 37.0 mW, 24.8% of 149.4 mW (limit 40%)
+     - 52.3 mW, 28.7% of 182.2 mW (limit 40%)
      - same
    * - sign-off workload power, one slice
      - 63.7 mW
-     - the slice's whole sign-off run, run record *Slice: rebuild from the committed flow, and the drop at cut row
-       ends*
+     - the slice's whole sign-off run, same run record
    * - sign-off workload power, whole block
-     - 363.5 mW
-     - the top's whole sign-off run on its first ECO, run record *Top: sign-off of the rebuilt top, and the routed
-       ECO's parasitics*
+     - 371.0 mW
+     - the top's whole sign-off run, same run record
    * - static IR drop, one slice
      - 0.58% on VDD and 0.67% on VSS (4.70 mV) at 63.7 mW, against 0.9%
      - the slice's whole sign-off run
    * - static IR drop, top
-     - 1.60% on VDD (11.2 mV) and 1.49% on VSS at 363.5 mW, against 1.5%
-     - the top's sign-off run of its layout checks after the second ECO
+     - 1.24% on VDD (8.67 mV) and 1.64% on VSS (11.5 mV) at 371.0 mW, against 1.5%
+     - the top's whole sign-off run
 
 The two kinds of power figure serve different purposes. The sign-off figure, which also sets the current of the IR
 check, counts every SRAM twice, once through the kit's Liberty energy and once through an assumed one-access figure
@@ -337,19 +333,17 @@ well above the peak. The script counts each SRAM at its access figure times the 
 Several of these figures are estimates. The kit's SRAM views exist only at the typical corner, so the SRAMs' power,
 and their timing at the slow and fast corners, come from typical data. The top's figures see each slice through its
 abstract and timing views. The top's sign-off run counts each slice at the power of the slice's own run and puts
-that whole current in at the slice's centre. On the top after its second ECO the worst drop is 11.2 mV on VDD at a
-FIFO SRAM's write clock gate in the centre column, at the end of a row that no strap via feeds. The routed fix stage
-moves those gates inside the strap vias (run record *Top: routed fixes for slew, the copied clock net and the rail
-ends*).
+that whole current in at the slice's centre. On the final top the worst drop is 11.5 mV on VSS at a stack of 6
+BUFx16f clock delay buffers after slice 2's trunk clock gate, at the top of the centre column.
 
 Open items
 ----------
 
-The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/rebuild-bist-axi.rst``). The top is
-being laid out again on that slice, for the BIST select's path, which ``mbist`` now times, and the register port's
-mend. The top items below give the layout before that rebuild, whose whole sign-off run passed DRC, LVS, routing,
-port register skew, power and every function check (``runs/top-signoff.rst``). The complete sign-off has not yet
-been run in one piece from a clean checkout.
+The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/rebuild-bist-axi.rst``). The top, laid
+out on that slice with the BIST select's path timed in ``mbist`` and the register port's mend, ended its whole
+sign-off run with SIGNOFF OPEN on the items below (``runs/rebuild-bist-axi.rst``); DRC, LVS, routing, port register
+skew, power, equivalence and every function check passed. The complete sign-off has not yet been run in one piece
+from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -364,20 +358,19 @@ been run in one piece from a clean checkout.
        netlist, because its output buffer is fed from the ``done_valid`` port's net, whose load the model cannot
        see; every other port agrees within 5 ps. Keep the load on ``done_valid`` small, or add the difference.
    * - top timing
-     - Setup misses by 8.3 ps at the slow corner in ``func`` and ``mbist`` at one endpoint (an ingress register into a FIFO
-       SRAM's write data), and hold by 1.0 ps at the fast corner (1.1 ps in ``shift``), one endpoint each. Flat
-       timing reads -14.2 ps setup inside the top and -3.5 ps hold from band registers into slices 0, 1 and 3. The
-       ECO now delays each slice input with under 10 ps of hold on the slices' views; not yet measured flat.
+     - Setup misses by 93.8 ps at the slow corner in ``func`` and ``mbist`` on the scan link from a clk lockup latch
+       into ``req_wdata[1]``, and by up to 11.4 ps at 29 clock gate enables fed from ``ing_valid``. Hold misses by
+       1.7 ps at the fast corner in ``func`` and ``mbist`` (``req_wdata[3]`` into ``base[3]``, 9 endpoints) and by
+       0.4 ps in ``shift``. Flat timing adds -12.1 ps setup from the north band into slice 0. The AXI registers
+       behind the tree builder's copy of the ``axi_clk`` clock mux are clocked about 312 ps before the rest, which
+       causes the scan link's miss and the hold buffers on the AXI paths into the core.
    * - top clocks
-     - The clock slew is 155.3 ps against 60 ps at the typical corner at 35 AXI register clock pins, which a copy of
-       the ``axi_clk`` clock mux drives without a tree. Port register skew is within its limit (39.8 ps for ``clk``
-       against 41.7 ps). The routed fix stage gives the copy's registers a buffer of their own (35 to 65 ps at the
-       slow corner on its extraction); its result is not yet signed off.
+     - The clock slew is 96.1 ps against 60 ps at the typical corner at 10 pins of one leaf (7 AXI registers spread
+       over the west end). Port register skew is within its limits (33.4 ps for ``clk`` against 41.7 ps, 60.8 ps for
+       ``axi_clk`` against 83.3 ps).
    * - top electrical rules
-     - 64 pins are over the slew limit at the slow corner in every mode, worst 1.76 ns at the ``test_mode`` select of
-       the clock muxes, which one unbuffered net reaches across the block. The routed fix stage repairs the test
-       control nets; on its extraction 37 pins stay up to 69 ps over, and the ECO after it sizes their drivers up.
+     - Up to three pins are over the 320 ps slew limit in every mode (two at the fast corner): 532 ps at one gate
+       input behind a BUFx24 on a long wire, and two scan inputs behind lockup latches (373 and 328 ps).
    * - top IR drop
-     - 1.60% on VDD against 1.5%, at a FIFO SRAM's write clock gate on a row end in the centre column that no strap
-       via feeds; VSS 1.49%. Sign-off workload power 363.5 mW. The routed fix stage moves those gates inside the
-       strap vias; its result is not yet signed off.
+     - 1.64% on VSS (11.5 mV) against 1.5%, at a stack of 6 BUFx16f delay buffers after slice 2's trunk clock gate at
+       the top of the centre column; VDD 1.24%. Sign-off workload power 371.0 mW.

@@ -97,13 +97,161 @@ No clock gate or large clock buffer stands more than 1 um beyond its rails' oute
 row-end pairs of the grid do what the stage's moves did. Its route stopped once on a pin without access
 (``u_assembler.entry_data_q[108]/SE``), freed the scan enable net there and ran again.
 
-The run again went wrong there. Its first attempt went from 1,679 markers to 77 in two passes and then stopped on
-``DRT-1231``; the retry in the same session then routed the whole die again (28,002 markers after its first pass,
-as many as the first detailed route) and ended after 40 passes (1 h 08 min) with 52 markers left, 31 of them
-shorts, spread over the block::
+That first run went wrong at the retry. Its first attempt went from 1,679 markers to 77 in two passes and then
+stopped on ``DRT-1231``; the retry in the same session then routed the whole die again (28,002 markers after its
+first pass, as many as the first detailed route) and ended after 40 passes (1 h 08 min) with 52 markers left, 31 of
+them shorts, spread over the block, so the stage failed. The router keeps the design that it had loaded, so a second
+route in that session loads it twice. Since ``f37dbc7`` a stopped route frees the pin's net, writes
+``5_3_fix_retry.odb`` and fails, and the makefile routes that database in a new session
+(``flow/scripts/eco_retry.tcl``). ``make final-top`` from ``5_2_route.odb`` (16:22) repeated the first attempt to the
+same stop at the same pin (16:46), and the new session routed the 124 nets in 42 minutes::
 
-   Error: eco_fix.tcl, 261 eco: 52 routing violations left, 0 before the ECO, see .../5_3_fix_drc.rpt
+   [INFO DRT-0199]   Number of violations = 8.      (first pass, 15 min 21 s)
+   [INFO DRT-0199]   Number of violations = 0.      (third pass)
+   eco_retry: 124 nets routed, 0 routing violations
 
-The database after the detailed route (``5_2_route.odb``) is kept. The retry has to route only the ECO's nets, for
-example from a database written with the freed net in a new session, before the fix stage and the mode passes
-can run to the end. The top's sign-off run and the project's own scripts on it have not been run.
+The three mode passes then ran on the fixed database (12 threads for their routes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Before the pass (its own extraction)
+     - Changes
+     - Route
+   * - ``mbist`` (17:31 to 18:03)
+     - setup -93.67 ps, hold -12.52 ps
+     - 37 flavour swaps, 34 drivers sized up for slew, 97 hold buffers, 7 slice inputs delayed; 306 nets
+     - 1,526 markers after the first pass, 0 after the sixth
+   * - ``shift`` (18:03 to 18:28)
+     - setup +770.13 ps, hold +2.09 ps after its repair
+     - 3 drivers sized up, 1 slice scan input delayed; 15 nets
+     - 0 after the fourth pass
+   * - ``func`` (18:28 to 18:50)
+     - setup -93.79 ps, hold +2.15 ps
+     - 6 flavour swaps, 1 driver sized up; 6 nets
+     - 0 after the second pass
+
+The fill and final database followed (144,622 fillers) and the GDS at 18:51: ``make final-top`` took 2 h 29 min from
+``5_2_route.odb``, 42 minutes of it in the fix stage's retry.
+
+One endpoint stays under setup in ``func`` and ``mbist``, which no pass could repair: the scan link from the south
+band's ``u_assembler.band_data_q[31]`` through its lockup latch ``scan_lockup_0_46`` (at x = 134.4, y = 11.9 um) to
+``req_wdata[1]/SI`` (at x = 177.8, y = 143.6 um), an ``axi_clk`` register. The latch opens at clk's falling edge and
+the register captures at the next ``axi_clk`` rise, 416.7 ps later, but the latch's clock arrives 488.4 ps into the
+tree and the register's 176.0 ps, so 72.4 ps are left after uncertainty and setup, and the latch's own delay
+(54.6 ps) and the 130 um of wire through two BUFx12f (109.5 ps) take 164 ps (fix stage's extraction, slow corner,
+``mbist``: -93.67 ps). A trial on the fix stage's database that moved the latch beside the capturing register and
+removed the two buffers read -231.7 ps on placement estimates, because the latch keeps its clock from the launching
+flop's branch, which then reaches it at 770.6 ps with a 216 ps slew; the trial was not kept. A link in the other
+direction, from an ``axi_clk`` register through a latch opened at ``axi_clk``'s falling edge into a clk register,
+would have a half ``axi_clk`` period plus the 312 ps of insertion difference. The restitch stage takes a chain's
+clock roots in the order of distance, so the fix belongs there (the ``axi_clk`` group before the ``clk`` group in a
+chain that has both), at a later layout.
+
+Top sign-off
+~~~~~~~~~~~~
+
+The whole sign-off run (``signoff run signoff/rstore.toml -j 8 --record``, 31 minutes) ended::
+
+   SIGNOFF OPEN rstore (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+Every other check passed, among them DRC and LVS, the bench on RTL and netlists, coverage (99.01 / 98.65%),
+mutants (29 of 30, 19 of 20 control), equivalence, port register skew (clk 25.7 ps at SS and 33.4 ps at FF against
+41.7 ps, ``axi_clk`` 60.8 ps against 83.3 ps) and the VDD drop. The failing items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - setup, func and mbist, SS
+     - -93.8 ps, 30 endpoints, -292.8 ps in all
+     - the scan link above, and 29 clock gate enables fed from ``ing_valid`` (-1.8 to -11.4 ps)
+   * - setup, func and mbist, TT
+     - -12.3 ps, 1 endpoint
+     - the scan link
+   * - hold, func and mbist, FF
+     - -1.7 ps, 9 endpoints
+     - ``req_wdata[3]`` into ``base[3]`` through 17 hold buffers
+   * - hold, shift, FF
+     - -0.4 ps, 4 endpoints
+     - ``u_assembler.band_data_q[328]`` into ``line_q[840]``
+   * - clock slew, TT, every mode
+     - 96.1 ps, 10 pins
+     - leaf ``balance_leaf_3470``, one BUFx16f for 7 AXI registers spread over the west end
+   * - pin slew, every mode and corner
+     - 532 ps, 2 or 3 pins
+     - ``_21252_/B`` behind a BUFx24 on a long wire; two scan inputs behind lockup latches (373 and 328 ps)
+   * - VSS static drop
+     - 1.64% (11.5 mV) at 371.0 mW
+     - ``balance_3508``, one of 6 BUFx16f after slice 2's trunk clock gate, at the top of the centre column
+
+The gating misses come from the ports' reference. The routed ECO reads its constraints before the extraction, so
+the mean clock arrival that the port budgets count from falls on another register, 15.2 ps earlier than in the
+sign-off's timing. Read after the extraction, the same database shows the same 29 enables at -1.8 to -11.2 ps (own
+timing run in ``func``, slow corner). The hold path reads +2.9 ps in an own run with both corners loaded in one
+session, as in the ECO, against -1.7 ps in the sign-off's fast-corner session. Both the scan link and this hold path
+start or end at the registers of the copied ``axi_clk`` mux (``clone_1__22081_``), which the balance stage leaves at
+about 176 ps of insertion delay while the rest of ``axi_clk`` and clk sit near 490 ps: the stage balances only one
+of the gates that the ``axi_clk`` port drives.
+
+The project's own scripts on this layout: the scan shift of the 40 chains passes on the final netlist, the layout
+figures pass (SLVT 12.4% of the top's cells, 9.6% of the block, channels 10.21 um), and the flat timing fails as the
+sign-off does (setup -93.8 ps in func and mbist at the scan link, -12.1 ps from the north band into slice 0's
+``s0_data_q[4]``; hold -1.7 ps at the fast corner, -0.4 ps in shift). The IR map is ``rstore_ir_map.png`` and the
+picture ``rstore_route.png``.
+
+Power figures with gradient data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_figures.sh`` on the final top and the signed-off slice, with their own extraction (13 min 47 s,
+PASS), is the first run of the power workloads that send random FP32 gradients onto a filled buffer. All values are
+in mW; the SRAMs count at their access figure times the duty of their enables, on the typical-only SRAM views, so
+every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Peak (full ingress rate)
+     - Idle (no traffic)
+     - Partial (one slice, a quarter of the rate)
+   * - Clock network
+     - 53.6
+     - 14.6
+     - 25.8
+   * - Sequential
+     - 44.7
+     - 2.7
+     - 11.2
+   * - Combinational
+     - 33.9
+     - 0.3
+     - 6.2
+   * - Drivers into SRAM inputs and clock ports
+     - 2.2
+     - 0.0
+     - 0.4
+   * - Standard cells in all
+     - 134.3
+     - 17.6
+     - 43.6
+   * - SRAMs
+     - 47.9
+     - 0.0
+     - 8.8
+   * - Total
+     - 182.2
+     - 17.6
+     - 52.3
+
+Idle standard-cell power is 13.1% of full load (limit 15%) and partial load 28.7% of full load (limit 40%), both
+passing. Against the figures of the earlier layout and workloads (``power-figures.rst``: 149.4, 7.0 and 37.0 mW) the
+data path parts rose with the gradient data (sequential 37.2 to 44.7 mW, combinational 23.2 to 33.9 mW), and the
+clock network rose with the layout (39.4 to 53.6 mW at peak, 5.1 to 14.6 mW at idle, 14.4 of it in the top). The
+idle clock power comes from the top's ungated tree, which this layout's balance stage lengthened with 3,542 delay
+buffers (2,950 on leaves); how much of the rise each part of the tree takes has not been measured. The sign-off
+run's workload power (371.0 mW, with the SRAMs counted twice as ``power-figures.rst`` explains) sets the IR check's
+current.

@@ -546,3 +546,13 @@ on extracted wires; earlier stages use estimated wires.
      - 0 (route), 52 (fix stage)
      - 
      - ``rebuild-bist-axi.rst``
+   * - top on the rebuilt slice, ECO retry in a session of its own (flow of ``f37dbc7``)
+     - top
+     - whole sign-off run, SIGNOFF OPEN (ir, slack, clocks, electrical)
+     - -93.8 / -93.8 ps
+     - -292.8 ps (func, SS)
+     - -1.7 ps (FF)
+     - 
+     - 0
+     - 6,111 um\ :sup:`2` top cells (sign-off's figure)
+     - ``rebuild-bist-axi.rst``

@@ -8,18 +8,15 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 
 ![The routed block: four slices in a row, the centre column with the FIFO SRAMs, the north band above and the south band below](runs/rstore_route.png)
 
-**Status: the slice is signed off; the top is not.** The BIST select's one-cycle path into every SRAM is now timed
-in `mbist` at both levels, and the register port no longer hangs when write data and a read address are taken
-before the write address. Both levels are being laid out again for these changes. The slice, rebuilt from synthesis
-with the RTL of commit `989c7d4` and the flow of commit `ee599f8`, ended its whole sign-off run with SIGNOFF PASS
-(`runs/rebuild-bist-axi.rst`). The top is being rebuilt on that slice with the same commits. Its layout has no
-sign-off figure yet, so the top's figures below still come from the layout before these changes (placed and routed
-with the flow of commit `798ee1d`, ECO with the flow of commit `90823a9`, `runs/top-signoff.rst`), whose sign-off run
-failed on setup and hold, pin slew, the slew of one copied AXI clock net and the VDD drop. That layout had the
-register port's hang, timed the BIST select in no mode, and its power figures come from workloads whose partial sums
-had 20 of 32 bits at zero. The power workloads now send random FP32 gradients onto a filled buffer, and the power
-figures and the IR drop are to be taken again on the new top. Every known miss stands in `signoff/pending` with its
-figure and cause.
+**Status: the slice is signed off; the top is not.** The BIST select's one-cycle path into every SRAM is timed in
+`mbist` at both levels, and the register port no longer hangs when write data and a read address are taken before
+the write address. Both levels were laid out again for these changes with the RTL of commit `989c7d4`. The slice
+(flow of commit `ee599f8`) ended its whole sign-off run with SIGNOFF PASS. The top (flow of commit `f37dbc7`, on that
+slice) ended its whole sign-off run with SIGNOFF OPEN: one scan link and 29 clock gate enables miss setup by up to
+93.8 ps, 9 paths miss hold by up to 1.7 ps at the fast corner, 3 pins and one clock leaf are over their slew
+limits, and the VSS drop is 1.64% against 1.5% (`runs/rebuild-bist-axi.rst`). Every other check of the top passes,
+DRC and LVS included. The power workloads send random FP32 gradients onto a filled buffer, and the power figures
+and IR drops below come from them. Every known miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -27,30 +24,30 @@ figure and cause.
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Setup at the slow corner, routed, func / mbist | no violation | slice +3.9 / +3.9 ps; top -8.3 / -8.3 ps at one endpoint (-73.2 ps before the ECO's parasitics were fixed) | slice's whole sign-off run (`runs/rebuild-bist-axi.rst`); top's sign-off run of its layout checks (`runs/top-signoff.rst`) |
-| Hold at every corner, routed, every mode | no violation | slice +3.8 ps at FF, +15.2 ps at TT, +20.8 ps at SS in every mode; top -1.0 ps at FF in func and mbist, -1.1 ps in shift, one endpoint each | same |
-| Port register skew, slow corner | at most 41.7 ps | slice 28.6 ps; top 39.8 ps for `clk`, 57.5 ps for `axi_clk` (at most 83.3 ps) | sign-off runs |
-| Clock slew at the typical corner | at most 60 ps | slice 47.4 ps; top 155.3 ps at 35 AXI register clock pins, which a copy of the `axi_clk` clock mux drives without a tree | sign-off runs |
+| Setup at the slow corner, routed, func / mbist | no violation | slice +3.9 / +3.9 ps; top -93.8 / -93.8 ps at 30 endpoints (a scan link into a register of the copied `axi_clk` mux, and 29 clock gate enables by up to 11.4 ps) | whole sign-off runs of both levels (`runs/rebuild-bist-axi.rst`) |
+| Hold at every corner, routed, every mode | no violation | slice +3.8 ps at FF, +15.2 ps at TT, +20.8 ps at SS in every mode; top -1.7 ps at FF in func and mbist (9 endpoints), -0.4 ps in shift (4 endpoints), +7.7 ps at SS | same |
+| Port register skew | at most 41.7 ps | slice 28.6 ps; top 33.4 ps for `clk` (FF), 60.8 ps for `axi_clk` (SS, at most 83.3 ps) | sign-off runs |
+| Clock slew at the typical corner | at most 60 ps | slice 47.4 ps; top 96.1 ps at 10 pins of one leaf (`balance_leaf_3470`, 7 AXI registers spread over the west end) | sign-off runs |
 | Slice insertion delay, slow corner | at most 300 ps | 249.7 ps at registers (174.6 to 249.7, mean 207.2 ps), 214.6 ps at SRAMs | `scripts/layout_figures.sh` on the signed-off slice |
-| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,918 cells; top 43,036 before its rebuild, so about 206,700 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` on the final databases |
+| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,918 cells; top 43,249, so 206,921 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` on the final databases |
 | Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
 | Channels between slices | at most 12 um | 10.21 um (both) | `scripts/layout_figures.sh` on the final top |
-| SLVT share of instances | at most 32% | slice 8.9%; top 11.0% of its own cells before its rebuild | `scripts/layout_figures.sh` on the final databases |
-| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.69 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); top 1.60% on VDD (11.2 mV at a FIFO SRAM's write clock gate) and 1.49% on VSS, at 363.5 mW (map in `runs/rstore_ir_map.png`) | sign-off runs |
-| Idle standard-cell power | 15% of full load | 6.9% (6.98 of 101.5 mW) | `scripts/power_figures.sh` on the top after its second ECO and the signed-off slice (`runs/power-figures.rst`) |
-| Partial-load power | 40% of full load | 24.8% (37.0 of 149.4 mW) | same |
-| Peak workload power | reported | 149.4 mW (101.5 mW standard cells, 47.9 mW SRAMs; clock network 39.4 mW) | same |
-| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates); top 363.5 mW with its four slices | sign-off runs; `runs/power-figures.rst` |
-| DRC, LVS, antennas | clean | slice clean; top DRC, LVS and routing clean on its whole run, and LVS and routing clean again after the second ECO; no antenna rules in the kit | sign-off runs, `runs/top-signoff.rst` |
-| Line and branch coverage | 90% | slice 99.56 / 99.10%, top 99.01 / 98.65% | slice's whole sign-off run; top's bench, mutant and coverage checks with the register port's order cases |
+| SLVT share of instances | at most 32% | slice 8.9%; top 12.4% of its own cells, 9.6% of the block | `scripts/layout_figures.sh` on the final databases |
+| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.69 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); top 1.24% on VDD (8.67 mV) and 1.64% on VSS (11.5 mV at a stack of clock delay buffers in the centre column), at 371.0 mW (map in `runs/rstore_ir_map.png`) | sign-off runs |
+| Idle standard-cell power | 15% of full load | 13.1% (17.6 of 134.3 mW) | `scripts/power_figures.sh` on the final top and the signed-off slice, with gradient data (`runs/rebuild-bist-axi.rst`) |
+| Partial-load power | 40% of full load | 28.7% (52.3 of 182.2 mW) | same |
+| Peak workload power | reported | 182.2 mW (134.3 mW standard cells, 47.9 mW SRAMs; clock network 53.6 mW) | same |
+| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates); top 371.0 mW with its four slices | sign-off runs; `runs/power-figures.rst` explains the difference to the peak |
+| DRC, LVS, antennas | clean | both levels DRC, LVS and routing clean on their whole runs; no antenna rules in the kit | sign-off runs |
+| Line and branch coverage | 90% | slice 99.56 / 99.10%, top 99.01 / 98.65% | whole sign-off runs |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
-| Scan shift through every chain | every chain | 8 slice chains pass on the rebuilt slice's netlist, and the top's 40 chains passed on the netlist before its rebuild, in their restitched order | `scripts/scan_shift_sim.sh` |
+| Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the final netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
 | Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | signed-off slice: abstract and models read back; every input arc within 4.2 ps, 162 of 163 outputs within 5 ps, `evt_group` 33.8 ps early at SS because its output buffer hangs on the `done_valid` port net | `scripts/view_check.sh` on the rebuilt slice (`runs/rebuild-bist-axi.rst`) |
-| Flat timing across the hierarchy | no violation | final top after its second ECO: setup -14.2 ps inside the top at the slow corner, hold -3.5 ps at the fast corner from band registers into slices 0, 1 and 3 | `scripts/flat_timing.sh`, `runs/top-signoff.rst` |
+| Flat timing across the hierarchy | no violation | final top: setup -93.8 ps at the slow corner at the scan link, -12.1 ps from the north band into slice 0; hold -1.7 ps at the fast corner, -0.4 ps in shift; inside each slice both pass | `scripts/flat_timing.sh` (`runs/rebuild-bist-axi.rst`) |
 
-The workload power figures rest on the typical-only SRAM views and are estimates; `runs/power-figures.rst` gives
-their parts and sets the sign-off power against the project's own peak part by part.
+The workload power figures rest on the typical-only SRAM views and are estimates; `runs/rebuild-bist-axi.rst` gives
+their parts, and `runs/power-figures.rst` sets the sign-off power against the project's own peak part by part.
 
 ## What is closed and what is open
 
@@ -62,29 +59,25 @@ database; the hand-off views (`make handoff`); and the slice's sign-off (SIGNOFF
 
 Open (each miss also stands in `signoff/pending`):
 
+- The top's sign-off misses (`runs/rebuild-bist-axi.rst`). Most start or end at the 34 registers of the copy of the
+  `axi_clk` clock mux that the tree builder makes: the balance stage brings only one of the gates on the `axi_clk`
+  port to the reference, so these registers are clocked about 312 ps before the rest. That leaves the scan link
+  from a clk lockup latch into `req_wdata[1]` 93.8 ps short and puts 17 hold buffers on `req_wdata[3]` into
+  `base[3]`, still 1.7 ps short at the fast corner. The 29 clock gate enables from `ing_valid` miss by up to
+  11.4 ps because the routed ECO reads its constraints before the extraction, so the port budgets count from
+  another reference register than in sign-off. One clock leaf reaches 96.1 ps of slew, three pins are over the
+  slew limit, and the VSS drop (1.64%) peaks at a stack of 6 BUFx16f delay buffers after slice 2's trunk clock
+  gate.
 - One slice output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist at the slow corner,
   because its output buffer is fed from the `done_valid` port's own net; the fix is a buffer of its own at a later
   placement of the slice.
-- The top's layout for the BIST select and register port changes. It is being rebuilt on the signed-off slice with
-  the flow of commit `ee599f8`, which also gives every cut row end an M5 strap pair of its own (for the VDD peak at
-  the FIFO SRAMs' clock gates) and runs the routed fix stage (slew on the test control nets, a buffer on the copied
-  `axi_clk` clock mux's net, clock cells off unfed rail ends) before the mbist, shift and func ECO passes. It is
-  routed with no violation (13 passes, 1 h 44 min). The fix stage's route stopped on a pin without access, and its
-  retry in the same session routed the whole die again and ended with 52 violations, so the stage failed; the retry
-  must route only the ECO's nets (`runs/rebuild-bist-axi.rst`). The sign-off run and the project's own scripts on
-  the new top are still to come. The layout before these changes ended its
-  sign-off with setup -8.3 ps and hold -1.1 ps at one endpoint each, 64 pins over the slew limit, the copied clock
-  net at 155.3 ps and the VDD drop at 1.60% (`runs/top-signoff.rst`).
-- The power figures, the IR maps and the top's IR drop with the random FP32 gradients of the power workloads. The
-  figures in the table above come from the earlier workloads, whose partial sums left mantissa bits 19 to 0 at zero.
 - The register port's wait for the core while a core reset arrives (`rtl/rstore_axi.sv`, the `waiting` branch of the
   response) is reached by no testbench run, although the interface gives its outcome.
 - OpenROAD's power gives wrong sequential and clock power on some runs (8.4e17 mW, -3.0e34 mW and -1.9e18 W on a
-  database that other runs measure at 21.9 mW); `scripts/power_figures.sh` fails on such a figure. Its run on the
-  top after the second ECO gave finite, repeatable figures and passed both ratios.
-- `make signoff` has not been run in one piece from a clean checkout. The slice now takes 88 minutes from synthesis
-  to views and 11 minutes to sign off; the top's detailed route alone still takes hours, most of them spent at the
-  north-east corner of the west FIFO stack's top SRAM.
+  database that other runs measure at 21.9 mW); `scripts/power_figures.sh` fails on such a figure.
+- `make signoff` has not been run in one piece from a clean checkout. The slice takes 88 minutes from synthesis to
+  views and 11 minutes to sign off; the top takes about 5 hours from synthesis to GDS (1 h 44 min in its detailed
+  route, most of it at the north-east corner of the west FIFO stack's top SRAM) and 31 minutes to sign off.
 - The hand-off items of the release (IR maps and views of the final databases) wait for the top's last misses.
 
 ## Using the repository
