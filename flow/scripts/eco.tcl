@@ -11,11 +11,16 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 # The parasitics come from a session of their own, because extraction would drop the router's patches here.
+# The port budgets count from the registers' mean clock arrival when the SDC is read, so the wires come first, as in
+# sign-off; read before them, the top's budgets counted from a register 15 ps earlier. The SPEF is read again after
+# the SDC's loads.
 set ::clock_tree_built 1
+source $::env(SET_RC_TCL)
+set spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
+read_corner_spef $spef
 read_constraints
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
-read_spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
+read_corner_spef $spef
 check_annotation
 report_worst_slack -max
 report_worst_slack -min

@@ -13,11 +13,16 @@ set dbu [$block getDbUnitsPerMicron]
 # Time the routed wires
 # The timing ECO repairs slew on the resizer's own parasitics, which a session that reads a SPEF lacks (EST-0027),
 # so it took long test control legs for repaired. This stage reads the pins over the limit on the extraction first.
+# The port budgets count from the registers' mean clock arrival when the SDC is read, so the wires come first, as in
+# sign-off; read before them, the top's budgets counted from a register 15 ps earlier. The SPEF is read again after
+# the SDC's loads.
 set ::clock_tree_built 1
+source $::env(SET_RC_TCL)
+set spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
+read_corner_spef $spef
 read_constraints
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
-read_spef $::env(LEVEL_OUT)/[file rootname $::env(ECO_FROM)].spef
+read_corner_spef $spef
 check_annotation
 
 proc slew_violators {} {

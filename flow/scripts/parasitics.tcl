@@ -17,6 +17,15 @@ proc rename_instance_nets {} {
   puts "parasitics: $renamed nets renamed apart from instances"
 }
 
+# Read a SPEF for both corners
+# Without -corner, read_spef annotates the slow corner alone, and the fast corner then times the routed wires from
+# wire loads: the top's routed ECO read +2.9 ps of hold on a path that the fast corner alone reads at -1.7 ps.
+proc read_corner_spef {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
 # Check that the SPEF annotates every driven net
 # Only the tree builder's dummy loads may drive no annotated wire, since their outputs have no sink.
 proc check_annotation {} {
