@@ -38,6 +38,7 @@ puts "eco_fix: [slew_violators] pins over the slew limit at the slow corner on t
 # drives them; a net whose sinks are all near gets a buffer at their centre that drives them all.
 # Slews read in the constraints' unit, ps.
 set slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set leaf_limit $::env(ECO_LEAF_SLEW_PS)
 set reach [expr {$::env(ECO_CLOCK_REACH_UM) * $dbu}]
 set clock_buffer [lindex $::env(CTS_BUFFERS) end]
 proc pin_slew {name} {
@@ -65,13 +66,18 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || $loads eq "" || [[[$driver getInst] getMaster] isBlock]} continue
   set worst 0.0
+  set limit $slew_limit
   foreach iterm $loads {
     set worst [expr {max($worst, [pin_slew [iterm_name $iterm]])}]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(S?DFF|SDF|DLL)} [$master getName]]} {
+      set limit $leaf_limit
+    }
   }
-  if {$worst > 0.75 * $slew_limit} {
+  if {$worst > 0.75 * $limit} {
     puts [format "eco_fix: clock net %s, %d sinks, %.1f ps at the slowest" [$net getName] [llength $loads] $worst]
   }
-  if {$worst > $slew_limit} {
+  if {$worst > $limit} {
     lappend clock_nets [list $net $driver $loads $worst]
   }
 }

@@ -71,8 +71,11 @@ export ECO_BLOCK_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Sign-off reads 155 ps at the typical corner at the 34 registers of the tree builder's copy of the axi_clk mux, whose
 # net got no tree, and every other clock pin under 60 ps. At the slow corner that net reads 222 ps and the copy's scan
 # clock input 569 ps, against at most 128 ps elsewhere. Clock nets over 150 ps at the slow corner get a buffer, placed
-# halfway to sinks farther than 60 um from the driver, or among the sinks.
+# halfway to sinks farther than 60 um from the driver, or among the sinks. A net that clocks registers or SRAMs gets
+# one above 60 ps, sign-off's limit at the typical corner, which the slow corner matches within 5 ps on these leaves
+# (u_regs.write_any: 96.1 ps at TT, 100.9 ps at SS).
 export ECO_CLOCK_SLEW_PS = 150
+export ECO_LEAF_SLEW_PS = 60
 export ECO_CLOCK_REACH_UM = 60
 # Clock gates and large clock buffers whose centre lies more than 1 um beyond a rail's outermost strap via move
 # inside it. Small delay buffers draw too little current to matter.
