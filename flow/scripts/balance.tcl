@@ -47,7 +47,8 @@ puts "balance: $muxes clock muxes buffered"
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set delay_step $::env(CTS_DELAY_STEP_PS)
 set delay_count 0
 
 # Mean clock arrival at a list of clock pins
@@ -133,7 +134,7 @@ proc centre_of {iterms} {
 }
 
 # Bring one branch to a target arrival
-# A delay buffer of the tree's root type adds about 19 ps, so the count is rounded from that and corrected once.
+# The count is rounded from the delay buffer's first estimate and corrected once.
 proc balance_branch {iterm label target} {
   set registers [registers_below [$iterm getInst]]
   for {set pass 0} {$pass < 2} {incr pass} {
@@ -142,7 +143,7 @@ proc balance_branch {iterm label target} {
       puts "balance: $label has no timed registers below it"
       return
     }
-    set count [expr {int(floor(($target - $mean) / 19.0 + 0.5))}]
+    set count [expr {int(floor(($target - $mean) / $::delay_step + 0.5))}]
     if {$count <= 0} break
     insert_delay $iterm $count
     estimate_parasitics -placement
@@ -350,7 +351,7 @@ foreach inst [$block getInsts] {
   for {set pass 0} {$pass < 2} {incr pass} {
     set arrival [expr {[get_property [get_pins [$inst getName]/$::env(CTS_BLOCK_CLOCK_PIN)] arrival_max_rise] + \
       [dict get $block_latency $master]}]
-    set count [expr {int(floor(($top_mean - $arrival) / 19.0 + 0.5))}]
+    set count [expr {int(floor(($top_mean - $arrival) / $delay_step + 0.5))}]
     if {$count <= 0} break
     insert_delay $trunk_start $count
     estimate_parasitics -placement
@@ -476,7 +477,7 @@ if {[info exists ::env(CTS_SCAN_PORT)]} {
   foreach scan_pin [$scan_net getITerms] {
     if {[$scan_pin isOutputSignal] || [string match BUF* [[[$scan_pin getInst] getMaster] getName]]} continue
     for {set pass 0} {$pass < 2} {incr pass} {
-      set count [expr {int(floor(($root_offset - [scan_offset $scan_pin]) / 17.0 + 0.5))}]
+      set count [expr {int(floor(($root_offset - [scan_offset $scan_pin]) / $delay_step + 0.5))}]
       if {$count <= 0} break
       insert_delay $scan_pin $count
       estimate_parasitics -placement

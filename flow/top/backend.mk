@@ -39,6 +39,10 @@ export CTS_CLOCK_LAYERS = M5 M6
 # their insertion delay stays out of it (CTS_BLOCK_DELAY = 0); their trunks are delayed to the top's registers
 # instead, axi_clk is brought to the register file's registers, and the scan clock to the same skew.
 export CTS_BLOCK_DELAY = 0
+# Delay chains on trunks and roots are four-drive buffers, 20 to 25 ps each at the slow corner. Chains of BUFx16f
+# stood side by side at one gate, and six of them after slice 2's trunk gate gave the top's worst VSS drop (11.5 mV).
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_DELAY_STEP_PS = 25
 # Leaves earlier than three quarters of the root clock's registers get chains of buffers of the tree's own threshold
 # voltage, whose first estimate is 14 ps a buffer, to within 15 ps of that arrival. RVT chains that matched at the
 # slow corner ran 46 ps early at the fast one, which is hold that repair had to buy back.
