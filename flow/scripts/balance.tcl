@@ -411,6 +411,39 @@ foreach {clock_name reference} $::env(CTS_BALANCE_CLOCKS) {
     if {[$iterm isOutputSignal]} continue
     balance_branch $iterm "$clock_name to $reference" $reference_mean
   }
+
+  # Balance the tree builder's copies of the mux
+  # The tree builder copies a mux for far registers (cts::TritonCTS::cloneClockGaters), feeds the copy from the
+  # port's repair buffers and gives its net no tree: 34 registers sat 312 ps before the rest of axi_clk. Each copy
+  # drives its sinks through a root buffer with delay buffers ahead of it, behind the copy rather than on its clock
+  # input, since in shift the scan clock reaches those registers through the copy too.
+  set clock_pin [[[lindex $roots 0] getMTerm] getName]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] eq [$mux getName] || [[$inst getMaster] getName] ne [[$mux getMaster] getName]} continue
+    set input [$inst findITerm $clock_pin]
+    if {[$input getNet] eq "NULL" || [port_behind [$input getNet]] ne $clock_name} continue
+    set copy_net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$copy_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} continue
+    set name root_[$inst getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $root_master $name]
+    lassign [centre_of $sinks] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set short [odb::dbNet_create $block ${name}_in]
+    [$inst findITerm Y] disconnect
+    [$inst findITerm Y] connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $copy_net
+    estimate_parasitics -placement
+    balance_branch [$buffer findITerm A] "$clock_name to $reference at [$inst getName]" $reference_mean
+  }
 }
 
 # Match the scan clock at the other clock muxes
