@@ -255,3 +255,44 @@ idle clock power comes from the top's ungated tree, which this layout's balance 
 buffers (2,950 on leaves); how much of the rise each part of the tree takes has not been measured. The sign-off
 run's workload power (371.0 mW, with the SRAMs counted twice as ``power-figures.rst`` explains) sets the IR check's
 current.
+
+Flow changes for the top's next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading the failing paths gave four causes in the flow, each changed after this layout was signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Evidence
+     - Change
+   * - The balance stage brings only one gate on the ``axi_clk`` port to the reference, not the tree builder's
+       copy of the mux, whose 34 registers sit 312 ps early
+     - the scan link (-93.8 ps) and the hold chains from ``req_wdata`` into the core
+     - each copy gets a root buffer among its sinks and a delay chain ahead of it (``0856e1c``)
+   * - ``read_spef`` without ``-corner`` annotates only the slow corner of the ECO's two-corner session
+     - ``req_wdata[3]`` into ``base[3]``: +2.9 ps in the ECO's session, -1.72 ps with the fast corner annotated
+       and -1.72 ps in sign-off
+     - the ECO stages read the SPEF for both corners (``42a0973``)
+   * - The ECO reads the SDC before the SPEF, so its port budgets count from a reference register 15.2 ps earlier
+       than sign-off's
+     - 29 clock gate enables: +4.0 ps in the ECO's timing, -11.4 ps in sign-off
+     - SPEF first, then the SDC, then the SPEF again (``42a0973``)
+   * - The fix stage buffers clock nets only above 150 ps at the slow corner, and the balance stage's delay chains
+       are BUFx16f stacks
+     - one leaf at 96.1 ps against 60 ps; the VSS peak at 6 BUFx16f after slice 2's trunk gate
+     - register clock leaves above 60 ps get a buffer (``09807f6``); delay chains of BUFx4 (``2dcfc80``)
+
+The balance stage's own trials on the top's built tree (``4_1_cts.odb`` of this layout, scratch folders): with BUFx4
+chains and a 25 ps first estimate, slices 1 and 2 land at 488.8 and 492.0 ps against 485.9 ps, ``axi_clk`` at 493.9
+against 508.1 ps and the scan clock at 179.4 against 186.6 ps (a 15 ps estimate overshot ``axi_clk`` by 159 ps). With
+the copy balanced (BUFx16f chains, run through global route at 4 threads), the copy's registers reach 503.2 ps, the
+scan link reads +62.3 ps and func setup -13.2 ps at global route (``drn_data[57]``), hold -8.0 ps, with 5,120 hold
+buffers instead of 5,540 and 46 gcell overflows on 40 edges (40 on 34 before).
+
+``make`` through ``5_1_grt.odb`` with all four changes (the tree stage again, then balance to global route on 4
+and 8 threads, 19:52 to 20:05) gave the same balance as the trials (the copy's 34 registers at 503.9 ps, 3,545
+delay buffers), worst setup +9.8 ps in ``mbist`` and +10.4 ps in ``func`` after the tree repairs, and at global route
+in ``func`` setup -14.0 ps and hold -8.2 ps (-80.6 and -11.8 ps for this layout), with 44 gcells over by one or two
+tracks (34 before). Its detailed route started at 20:09.
