@@ -295,4 +295,11 @@ buffers instead of 5,540 and 46 gcell overflows on 40 edges (40 on 34 before).
 and 8 threads, 19:52 to 20:05) gave the same balance as the trials (the copy's 34 registers at 503.9 ps, 3,545
 delay buffers), worst setup +9.8 ps in ``mbist`` and +10.4 ps in ``func`` after the tree repairs, and at global route
 in ``func`` setup -14.0 ps and hold -8.2 ps (-80.6 and -11.8 ps for this layout), with 44 gcells over by one or two
-tracks (34 before). Its detailed route started at 20:09.
+tracks (34 before). Its detailed route (12 threads, 20:09 to 21:00, while a local CI run shared the machine at low
+priority) ended clean after 9 passes in 49 minutes, against 13 passes and 1 h 44 min for the signed-off layout::
+
+   [INFO DRT-0199]   Number of violations = 26331.     (first pass)
+   [INFO DRT-0199]   Number of violations = 23.        (seventh and eighth passes)
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed fix stage, the ECO passes and the sign-off of this layout have not been run yet.

@@ -556,3 +556,13 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 6,111 um\ :sup:`2` top cells (sign-off's figure)
      - ``rebuild-bist-axi.rst``
+   * - top with the copied mux balanced, BUFx4 delay chains (flow of ``fbc5764``)
+     - top
+     - detailed route clean (9 passes, 49 min)
+     - +10.4 ps (func, tree repair); -14.0 ps (func, global route)
+     - 
+     - -8.2 ps (func, global route)
+     - 44 gcells over by one or two
+     - 0
+     - 
+     - ``rebuild-bist-axi.rst``
