@@ -556,7 +556,7 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 6,111 um\ :sup:`2` top cells (sign-off's figure)
      - ``rebuild-bist-axi.rst``
-   * - top with the copied mux balanced, BUFx4 delay chains (flow of ``fbc5764``)
+   * - top with the copied mux balanced, BUFx4 delay chains (flow of ``0856e1c``)
      - top
      - detailed route clean (9 passes, 49 min)
      - +10.4 ps (func, tree repair); -14.0 ps (func, global route)
