@@ -13,10 +13,13 @@ proc eco_record_masters {} {
 # repair_timing makes the router reroute each net that it touches, and the router dereferences its own table of
 # nets in that callback. A session that has not routed has no such table and crashes on the first change
 # (grt::GlobalRouter::addDirtyNet), so the incremental start comes first and builds it from the routed wires.
+# The routed wires can fill a gcell past its capacity, and an incremental route then stops the session (GRT-0232,
+# then EST-0104, at the fifth clock buffer of the top's fix stage), so congestion is allowed: the global routes only
+# guide the detailed router, which checks the layout.
 proc eco_start_router {} {
   set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
   set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
 }
 
 # Route again the wires that stop on a worker edge inside a pin
