@@ -303,3 +303,12 @@ priority) ended clean after 9 passes in 49 minutes, against 13 passes and 1 h 44
    [INFO DRT-0199]   Number of violations = 0.
 
 The routed fix stage, the ECO passes and the sign-off of this layout have not been run yet.
+
+The routed fix stage on it first stopped at its fifth clock buffer: the incremental global route inside the
+resizer's parasitic update raised ``GRT-0232`` (routing congestion too high) and the session ended on ``EST-0104``.
+The routed wires fill some gcells past their capacity, and the incremental router refuses that, so the ECO's router
+now allows congestion (``e634996``). Run again from 21:27, the stage read 140 pins over the slew limit on the
+extraction and 5 after repair, buffered the register clock leaves over 60 ps (four gated leaves of 61.3 to 72.7 ps
+and one balance leaf at 60.0 ps) and took 152 nets to its route (5 resized, 85 added).
+Its detailed route was still running at 22:06, 26 minutes after it began, and was stopped there, so the fix stage
+has no result yet and the stage starts again from ``5_2_route.odb``.

@@ -70,8 +70,8 @@ Open (each miss also stands in `signoff/pending`):
   gate. The flow now balances every copy of a clock mux, reads the ECO's parasitics for both corners and its
   constraints after them, buffers register clock leaves over 60 ps and builds its delay chains from BUFx4 (commits
   `42a0973` to `0856e1c`). The top's next layout with these changes reads setup -14.0 ps and hold -8.2 ps at global
-  route (-80.6 and -11.8 ps before) and is routed clean in 49 minutes; its routed fixes, ECO passes and sign-off are
-  still to come.
+  route (-80.6 and -11.8 ps before) and is routed clean in 49 minutes. Its routed fix stage was stopped during its route; that stage, the ECO
+  passes and the sign-off are still to come.
 - One slice output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist at the slow corner,
   because its output buffer is fed from the `done_valid` port's own net; the fix is a buffer of its own at a later
   placement of the slice.
