@@ -302,26 +302,26 @@ that send random FP32 gradients onto a filled buffer.
      - Value
      - Run
    * - peak workload power
-     - 182.2 mW (134.3 mW standard cells, 47.9 mW SRAMs)
-     - ``scripts/power_figures.sh`` on the final top (flow of commit ``f37dbc7``), run record *Both levels: rebuild
-       for the BIST select path and the register port*
+     - 165.4 mW (117.5 mW standard cells, 47.9 mW SRAMs)
+     - ``scripts/power_figures.sh`` on the final top (flow of commit ``e634996``), run record *Both levels: rebuild
+       for the BIST select path and the register port*, section *Top, second layout*
    * - idle standard-cell power
-     - 17.6 mW, 13.1% of 134.3 mW (limit 15%)
+     - 7.0 mW, 5.9% of 117.5 mW (limit 15%)
      - same
    * - partial-load power
-     - 52.3 mW, 28.7% of 182.2 mW (limit 40%)
+     - 39.2 mW, 23.7% of 165.4 mW (limit 40%)
      - same
    * - sign-off workload power, one slice
      - 63.7 mW
      - the slice's whole sign-off run, same run record
    * - sign-off workload power, whole block
-     - 371.0 mW
-     - the top's whole sign-off run, same run record
+     - 370.8 mW
+     - the top's whole sign-off run, same section
    * - static IR drop, one slice
      - 0.58% on VDD and 0.67% on VSS (4.70 mV) at 63.7 mW, against 0.9%
      - the slice's whole sign-off run
    * - static IR drop, top
-     - 1.24% on VDD (8.67 mV) and 1.64% on VSS (11.5 mV) at 371.0 mW, against 1.5%
+     - 1.24% on VDD (8.67 mV) and 1.57% on VSS (11.0 mV) at 370.8 mW, against 1.5%
      - the top's whole sign-off run
 
 The two kinds of power figure serve different purposes. The sign-off figure, which also sets the current of the IR
@@ -333,17 +333,18 @@ well above the peak. The script counts each SRAM at its access figure times the 
 Several of these figures are estimates. The kit's SRAM views exist only at the typical corner, so the SRAMs' power,
 and their timing at the slow and fast corners, come from typical data. The top's figures see each slice through its
 abstract and timing views. The top's sign-off run counts each slice at the power of the slice's own run and puts
-that whole current in at the slice's centre. On the final top the worst drop is 11.5 mV on VSS at a stack of 6
-BUFx16f clock delay buffers after slice 2's trunk clock gate, at the top of the centre column.
+that whole current in at the slice's centre. On the final top the worst drop is 11.0 mV on VSS at the trunk buffer
+after slice 2's trunk clock gate, at the top of the centre column.
 
 Open items
 ----------
 
 The block is not signed off. The slice is signed off (SIGNOFF PASS, ``runs/rebuild-bist-axi.rst``). The top, laid
-out on that slice with the BIST select's path timed in ``mbist`` and the register port's mend, ended its whole
-sign-off run with SIGNOFF OPEN on the items below (``runs/rebuild-bist-axi.rst``); DRC, LVS, routing, port register
-skew, power, equivalence and every function check passed. The complete sign-off has not yet been run in one piece
-from a clean checkout.
+out a second time on that slice with the BIST select's path timed in ``mbist`` and the register port's mend, meets
+setup and hold in every mode and corner in its whole sign-off run; it misses on the three items below (run record
+*Both levels: rebuild for the BIST select path and the register port*, section *Top, second layout*), and DRC, LVS,
+routing, port register skew, power, equivalence and every function check passed. The complete sign-off has not yet
+been run in one piece from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -358,19 +359,17 @@ from a clean checkout.
        netlist, because its output buffer is fed from the ``done_valid`` port's net, whose load the model cannot
        see; every other port agrees within 5 ps. Keep the load on ``done_valid`` small, or add the difference.
    * - top timing
-     - Setup misses by 93.8 ps at the slow corner in ``func`` and ``mbist`` on the scan link from a clk lockup latch
-       into ``req_wdata[1]``, and by up to 11.4 ps at 29 clock gate enables fed from ``ing_valid``. Hold misses by
-       1.7 ps at the fast corner in ``func`` and ``mbist`` (``req_wdata[3]`` into ``base[3]``, 9 endpoints) and by
-       0.4 ps in ``shift``. Flat timing adds -12.1 ps setup from the north band into slice 0. The AXI registers
-       behind the tree builder's copy of the ``axi_clk`` clock mux are clocked about 312 ps before the rest, which
-       causes the scan link's miss and the hold buffers on the AXI paths into the core.
+     - Setup and hold pass in every mode and corner (setup +2.8 ps at the slow corner, hold +2.2 ps at the fast
+       corner). Flat timing across the hierarchy reads setup -12.6 ps at the slow corner from ``core_rst_n`` into
+       slice 3's ``rst_n_q``, which the slice's timing model meets, and -9.2 ps at four of the top's clock gate
+       enables; hold passes there too.
    * - top clocks
-     - The clock slew is 96.1 ps against 60 ps at the typical corner at 10 pins of one leaf (7 AXI registers spread
-       over the west end). Port register skew is within its limits (33.4 ps for ``clk`` against 41.7 ps, 60.8 ps for
-       ``axi_clk`` against 83.3 ps).
+     - The clock slew is 109.1 ps against 60 ps at the typical corner at 4 registers of one leaf, 50 to 57 um from its
+       driver. Port register skew is within its limits.
    * - top electrical rules
-     - Up to three pins are over the 320 ps slew limit in every mode (two at the fast corner): 532 ps at one gate
-       input behind a BUFx24 on a long wire, and two scan inputs behind lockup latches (373 and 328 ps).
+     - Up to two pins are over the 320 ps slew limit in every mode (one at the typical and fast corners): 511.9 ps at
+       one gate input whose 308 um net runs around slice 1 on the lower metals with no buffer, and 337.8 ps at the
+       input buffer of slice 1's ``scan_in[4]``.
    * - top IR drop
-     - 1.64% on VSS (11.5 mV) against 1.5%, at a stack of 6 BUFx16f delay buffers after slice 2's trunk clock gate at
-       the top of the centre column; VDD 1.24%. Sign-off workload power 371.0 mW.
+     - 1.57% on VSS (11.0 mV) against 1.5%, at the trunk buffer after slice 2's trunk clock gate at the top of the
+       centre column; VDD 1.24%. Sign-off workload power 370.8 mW.

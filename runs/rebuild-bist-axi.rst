@@ -302,13 +302,135 @@ priority) ended clean after 9 passes in 49 minutes, against 13 passes and 1 h 44
    [INFO DRT-0199]   Number of violations = 23.        (seventh and eighth passes)
    [INFO DRT-0199]   Number of violations = 0.
 
-The routed fix stage, the ECO passes and the sign-off of this layout have not been run yet.
-
 The routed fix stage on it first stopped at its fifth clock buffer: the incremental global route inside the
 resizer's parasitic update raised ``GRT-0232`` (routing congestion too high) and the session ended on ``EST-0104``.
 The routed wires fill some gcells past their capacity, and the incremental router refuses that, so the ECO's router
 now allows congestion (``e634996``). Run again from 21:27, the stage read 140 pins over the slew limit on the
 extraction and 5 after repair, buffered the register clock leaves over 60 ps (four gated leaves of 61.3 to 72.7 ps
-and one balance leaf at 60.0 ps) and took 152 nets to its route (5 resized, 85 added).
-Its detailed route was still running at 22:06, 26 minutes after it began, and was stopped there, so the fix stage
-has no result yet and the stage starts again from ``5_2_route.odb``.
+and one balance leaf at 60.0 ps) and took 152 nets to its route (5 resized, 85 added). That run was stopped during its route, and the stage was run
+again below.
+
+Top, second layout
+------------------
+
+``make final-top`` (flow of ``e634996``, on the signed-off slice's views and GDS) ran on from ``5_2_route.odb`` in
+one piece, 22:23 to 02:24, on 12 threads for the routed stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it did
+     - Its route
+   * - fix
+     - 140 pins over the slew limit on the extraction, 5 after repair on the global routes; 8 register clock leaves
+       over 60 ps buffered (four gated leaves of 61.3 to 67.7 ps, the band gate's leaf at 72.7 ps, balance leaves at
+       60.0, 68.1, 76.7 and 80.5 ps); 5 resized, 85 added
+     - 152 nets, clean after 7 passes (2,016 markers after the first), 1 h 00 min
+   * - mbist
+     - from setup -93.6 ps (``entry_last_q[1]`` through ``_21252_``) to -4.4 ps after 73 flavour swaps, hold -3.4 ps
+       before; 38 drivers sized for slew, 34 hold buffers; 73 swapped, 46 resized, 56 added
+     - 207 nets, clean after 8 passes, 1 h 57 min; passes 3 to 6 took 15 to 25 minutes each on one worker
+   * - shift
+     - 0 swapped, 4 resized, 4 added (hold -18.3 ps before)
+     - 21 nets, clean after 3 passes, about 22 minutes
+   * - func
+     - from setup -11.5 ps (FIFO SRAM 8's ``wdata_in[37]``) to -4.4 ps after 8 flavour swaps, then 2 resized
+     - 17 nets, clean
+   * - finish and GDS
+     - 144,588 fillers, extraction, GDS merged with the slice's
+     -
+
+In the mbist route's passes 3 to 6 (logged as "guides tiles" iterations) one worker ran alone for most of each
+pass: one thread was busy for over an hour, in ``FlexDRWorker::route_queue`` (a stack read with gdb); which net it
+held was not found. An own timing run on the
+mbist pass's database (``func``, both corners, extracted wires) read setup -11.5 ps and hold +2.2 ps, and
+``_21252_``'s input at 489 ps of slew.
+
+The whole sign-off run (``signoff run signoff/rstore.toml -j 8 --record``, 37 minutes, 02:27 to 03:04) ended::
+
+   SIGNOFF FAIL rstore (not signed off): 25 passed; failed: slack; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup and hold now pass in every mode and corner (setup +2.8 ps at SS in ``func`` and ``mbist``, +81.9 ps at
+TT, +108.5 ps at FF; hold +2.2 ps at FF, +5.3 ps at TT and +7.6 ps at SS in every mode), and the slack check failed only because the
+pending rows of the first layout's misses had nothing left to fail under; they are removed. Every other check
+passed apart from these three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where and why
+   * - pin slew, every mode and corner
+     - 511.9 ps at SS (510.4 FF, 509.8 TT); at SS also ``input641/Y`` at 337.8 ps
+     - ``_21252_/B`` on ``net15300``, from ``place15301`` (BUFx24, south band, x = 292.6, y = 12.7 um) to the XNOR
+       in the north band (y = 148.8 um): routed 308 um, 305 of them on M2 to M4 around slice 1, instead of 136 um
+       across it on M7, with no buffer on it. The ECO's slew repair can only size the driver, and the fix stage's
+       repair on the global routes did not see this net over the limit. ``input641`` drives slice 1's
+       ``scan_in[4]`` from the west edge over 266 um of M6.
+   * - clock slew, TT, every mode
+     - 109.1 ps, 4 of 8,409 pins
+     - ``u_clock_root.busy_q[0]`` and three registers beside it (x = 404 to 410 um) on ``balance_leaf_3348``: the fix
+       stage gave the leaf's 3 farthest sinks a buffer 35 um west of the driver (BUFx8), which still drives that
+       buffer and these 4 registers 50 to 57 um to its east
+   * - VSS static drop
+     - 1.57% (11 mV) against 1.5%; VDD passes
+     - the trunk buffer after slice 2's trunk clock gate (``u_clock_root_g_slice__2___u_gate_u_icg_trunk0``, 418.7,
+       140.9 um) at the top of the centre column, where the balance stage's delay chain for that slice stands
+
+The project's own scripts on this layout: the scan shift of the 40 chains and the four-state runs pass, the layout
+figures pass (SLVT 12.6% of the top's 42,577 cells, 9.6% of the block's 206,249,
+channels 10.21 um), and the flat timing fails on setup at the slow corner in ``func`` and ``mbist``:
+-12.6 ps (-136.3 ps in all) from ``core_rst_n`` into slice 3's ``rst_n_q`` through the slice's 6 hold buffers,
+which the slice's timing model meets in sign-off, and -9.2 ps at four of the top's clock gate enables
+(``_39184__part57`` to ``part60``); hold passes at both corners in every mode (worst +0.5 ps, top into slice 0).
+
+``scripts/power_figures.sh`` on this layout and the signed-off slice (their own extraction, PASS), in mW, on the
+typical-only SRAM views, so every figure is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Peak (full ingress rate)
+     - Idle (no traffic)
+     - Partial (one slice, a quarter of the rate)
+   * - Clock network
+     - 39.3
+     - 5.1
+     - 14.1
+   * - Sequential
+     - 42.1
+     - 1.6
+     - 9.8
+   * - Combinational
+     - 33.9
+     - 0.3
+     - 6.2
+   * - Drivers into SRAM inputs and clock ports
+     - 2.2
+     - 0.0
+     - 0.4
+   * - Standard cells in all
+     - 117.5
+     - 7.0
+     - 30.5
+   * - SRAMs
+     - 47.9
+     - 0.0
+     - 8.8
+   * - Total
+     - 165.4
+     - 7.0
+     - 39.2
+
+Idle standard-cell power is 5.9% of full load (limit 15%) and partial load 23.7% (limit 40%). The clock network
+fell from 53.6 to 39.3 mW at peak and from 14.6 to 5.1 mW at idle against the first layout: the BUFx4 delay chains
+(3,545 buffers) replace the BUFx16f stacks, and the clock network is back at the figures of the layouts before
+(39.4 and 5.1 mW, ``power-figures.rst``).
+
+The next changes, from these misses, are in the fix stage: a buffer at the middle of the route of a net whose
+extracted slew stays over the limit with its driver at the largest size, and a second look at each clock leaf that
+it buffers, splitting it on both sides of the driver. The VSS peak needs the trunk buffer and the delay chain after
+slice 2's gate spread along the column, or another strap there.

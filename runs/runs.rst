@@ -566,3 +566,13 @@ on extracted wires; earlier stages use estimated wires.
      - 0
      - 
      - ``rebuild-bist-axi.rst``
+   * - the same top through its routed fix stage, ECO passes and GDS (flow of ``e634996``)
+     - top
+     - whole sign-off run: setup and hold pass; open on pin slew, clock slew and VSS drop
+     - +2.8 / +2.8 ps
+     - 0
+     - +2.2 ps (FF)
+     - 
+     - 0
+     - 6,056 um\ :sup:`2` top cells (sign-off's figure)
+     - ``rebuild-bist-axi.rst``

@@ -11,12 +11,15 @@ ingress FIFO, the distribution, the drain and an AXI4-Lite register port. 45 SRA
 **Status: the slice is signed off; the top is not.** The BIST select's one-cycle path into every SRAM is timed in
 `mbist` at both levels, and the register port no longer hangs when write data and a read address are taken before
 the write address. Both levels were laid out again for these changes with the RTL of commit `989c7d4`. The slice
-(flow of commit `ee599f8`) ended its whole sign-off run with SIGNOFF PASS. The top (flow of commit `f37dbc7`, on that
-slice) ended its whole sign-off run with SIGNOFF OPEN: one scan link and 29 clock gate enables miss setup by up to
-93.8 ps, 9 paths miss hold by up to 1.7 ps at the fast corner, 3 pins and one clock leaf are over their slew
-limits, and the VSS drop is 1.64% against 1.5% (`runs/rebuild-bist-axi.rst`). Every other check of the top passes,
-DRC and LVS included. The power workloads send random FP32 gradients onto a filled buffer, and the power figures
-and IR drops below come from them. Every known miss stands in `signoff/pending` with its figure and cause.
+(flow of commit `ee599f8`) ended its whole sign-off run with SIGNOFF PASS. The top was laid out a second time on that
+slice with the flow of commit `e634996`; its whole sign-off run meets setup and hold in every mode and corner and
+passes DRC, LVS and every other check except three, each a few pins or one spot: the slew of 2 pins (511.9 ps at
+`_21252_/B`, a net routed around slice 1 on the lower metals with no buffer, against 320 ps), the clock slew at 4
+registers on one leaf (109.1 ps against 60 ps at the typical corner) and the VSS drop (1.57% against 1.5%) at the
+trunk buffer after slice 2's clock gate (`runs/rebuild-bist-axi.rst`, section Top, second layout). The run's verdict
+was SIGNOFF FAIL only because the pending rows of the first layout's timing misses had nothing left to fail under;
+they are removed. The power workloads send random FP32 gradients onto a filled buffer, and the power figures and IR
+drops below come from them. Every known miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -24,27 +27,27 @@ and IR drops below come from them. Every known miss stands in `signoff/pending` 
 |---|---|---|---|
 | Throughput, packets 257 to 320 of a uniform random run | 64 cycles | 64 cycles | `rstore_tb +test=workload` (signoff bench) |
 | Group latency, slice input to write-back | 10 cycles | 9 cycles | `rstore_slice_tb +test=latency` (signoff bench) |
-| Setup at the slow corner, routed, func / mbist | no violation | slice +3.9 / +3.9 ps; top -93.8 / -93.8 ps at 30 endpoints (a scan link into a register of the copied `axi_clk` mux, and 29 clock gate enables by up to 11.4 ps) | whole sign-off runs of both levels (`runs/rebuild-bist-axi.rst`) |
-| Hold at every corner, routed, every mode | no violation | slice +3.8 ps at FF, +15.2 ps at TT, +20.8 ps at SS in every mode; top -1.7 ps at FF in func and mbist (9 endpoints), -0.4 ps in shift (4 endpoints), +7.7 ps at SS | same |
-| Port register skew | at most 41.7 ps | slice 28.6 ps; top 33.4 ps for `clk` (FF), 60.8 ps for `axi_clk` (SS, at most 83.3 ps) | sign-off runs |
-| Clock slew at the typical corner | at most 60 ps | slice 47.4 ps; top 96.1 ps at 10 pins of one leaf (`balance_leaf_3470`, 7 AXI registers spread over the west end) | sign-off runs |
+| Setup at the slow corner, routed, func / mbist | no violation | slice +3.9 / +3.9 ps; top +2.8 / +2.8 ps (+81.9 ps at TT, +108.5 ps at FF) | whole sign-off runs of both levels (`runs/rebuild-bist-axi.rst`) |
+| Hold at every corner, routed, every mode | no violation | slice +3.8 ps at FF, +15.2 ps at TT, +20.8 ps at SS in every mode; top +2.2 ps at FF, +5.3 ps at TT, +7.6 ps at SS in every mode | same |
+| Port register skew | at most 41.7 ps | slice 28.6 ps; top within the limits for `clk` and `axi_clk` (at most 83.3 ps) in every mode and corner, the run's summary giving no figure | sign-off runs |
+| Clock slew at the typical corner | at most 60 ps | slice 47.4 ps; top 109.1 ps at 4 pins of one leaf (`balance_leaf_3348`, registers 50 to 57 um from its driver) | sign-off runs |
 | Slice insertion delay, slow corner | at most 300 ps | 249.7 ps at registers (174.6 to 249.7, mean 207.2 ps), 214.6 ps at SRAMs | `scripts/layout_figures.sh` on the signed-off slice |
-| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,918 cells; top 43,249, so 206,921 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` on the final databases |
+| Size as placed (taps and fillers left out) | about 118,000 instances and 45 SRAMs (first estimate) | slice 40,918 cells; top 42,577, so 206,249 cells and 45 SRAMs in all; the specification, section Lanes and size, gives the reason | `scripts/layout_figures.sh` on the final databases |
 | Starting utilization of the slice | 53% | 53.0% | `scripts/layout_figures.sh` |
 | Channels between slices | at most 12 um | 10.21 um (both) | `scripts/layout_figures.sh` on the final top |
-| SLVT share of instances | at most 32% | slice 8.9%; top 12.4% of its own cells, 9.6% of the block | `scripts/layout_figures.sh` on the final databases |
-| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.69 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); top 1.24% on VDD (8.67 mV) and 1.64% on VSS (11.5 mV at a stack of clock delay buffers in the centre column), at 371.0 mW (map in `runs/rstore_ir_map.png`) | sign-off runs |
-| Idle standard-cell power | 15% of full load | 13.1% (17.6 of 134.3 mW) | `scripts/power_figures.sh` on the final top and the signed-off slice, with gradient data (`runs/rebuild-bist-axi.rst`) |
-| Partial-load power | 40% of full load | 28.7% (52.3 of 182.2 mW) | same |
-| Peak workload power | reported | 182.2 mW (134.3 mW standard cells, 47.9 mW SRAMs; clock network 53.6 mW) | same |
-| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates); top 371.0 mW with its four slices | sign-off runs; `runs/power-figures.rst` explains the difference to the peak |
+| SLVT share of instances | at most 32% | slice 8.9%; top 12.6% of its own cells, 9.6% of the block | `scripts/layout_figures.sh` on the final databases |
+| Static IR drop at peak power | slice 0.9%, top 1.5% (3% at 1.25 x peak together) | slice 0.58% on VDD and 0.67% on VSS (4.69 mV at 63.7 mW, map in `runs/rstore_slice_ir_map.png`); top 1.24% on VDD (8.67 mV) and 1.57% on VSS (11.0 mV at the trunk buffer after slice 2's clock gate in the centre column), at 370.8 mW (map in `runs/rstore_ir_map.png`) | sign-off runs |
+| Idle standard-cell power | 15% of full load | 5.9% (7.0 of 117.5 mW) | `scripts/power_figures.sh` on the final top and the signed-off slice, with gradient data (`runs/rebuild-bist-axi.rst`) |
+| Partial-load power | 40% of full load | 23.7% (39.2 of 165.4 mW) | same |
+| Peak workload power | reported | 165.4 mW (117.5 mW standard cells, 47.9 mW SRAMs; clock network 39.3 mW) | same |
+| Sign-off workload power | reported | slice 63.7 mW (93.5 mW before the SRAM clock gates); top 370.8 mW with its four slices | sign-off runs; `runs/power-figures.rst` explains the difference to the peak |
 | DRC, LVS, antennas | clean | both levels DRC, LVS and routing clean on their whole runs; no antenna rules in the kit | sign-off runs |
 | Line and branch coverage | 90% | slice 99.56 / 99.10%, top 99.01 / 98.65% | whole sign-off runs |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 30 / 18, top 29 / 19 | same |
 | Scan shift through every chain | every chain | 8 slice chains and the top's 40 chains pass on the final netlists, in their restitched order | `scripts/scan_shift_sim.sh` |
 | Four-state simulation, control outputs after reset | none unknown | both levels pass | `scripts/four_state_sim.sh` |
 | Hand-off views read back against the routed netlist | within 5 ps (the project's tolerance) | signed-off slice: abstract and models read back; every input arc within 4.2 ps, 162 of 163 outputs within 5 ps, `evt_group` 33.8 ps early at SS because its output buffer hangs on the `done_valid` port net | `scripts/view_check.sh` on the rebuilt slice (`runs/rebuild-bist-axi.rst`) |
-| Flat timing across the hierarchy | no violation | final top: setup -93.8 ps at the slow corner at the scan link, -12.1 ps from the north band into slice 0; hold -1.7 ps at the fast corner, -0.4 ps in shift; inside each slice both pass | `scripts/flat_timing.sh` (`runs/rebuild-bist-axi.rst`) |
+| Flat timing across the hierarchy | no violation | final top: setup -12.6 ps at the slow corner in func and mbist (`core_rst_n` into slice 3's `rst_n_q`, which the slice's timing model meets) and -9.2 ps at four of the top's clock gate enables; hold passes in every mode (+0.5 ps); inside each slice both pass | `scripts/flat_timing.sh` (`runs/rebuild-bist-axi.rst`) |
 
 The workload power figures rest on the typical-only SRAM views and are estimates; `runs/rebuild-bist-axi.rst` gives
 their parts, and `runs/power-figures.rst` sets the sign-off power against the project's own peak part by part.
@@ -59,19 +62,18 @@ database; the hand-off views (`make handoff`); and the slice's sign-off (SIGNOFF
 
 Open (each miss also stands in `signoff/pending`):
 
-- The top's sign-off misses (`runs/rebuild-bist-axi.rst`). Most start or end at the 34 registers of the copy of the
-  `axi_clk` clock mux that the tree builder makes: the balance stage brings only one of the gates on the `axi_clk`
-  port to the reference, so these registers are clocked about 312 ps before the rest. That leaves the scan link
-  from a clk lockup latch into `req_wdata[1]` 93.8 ps short and puts 17 hold buffers on `req_wdata[3]` into
-  `base[3]`, still 1.7 ps short at the fast corner. The 29 clock gate enables from `ing_valid` miss by up to
-  11.4 ps because the routed ECO reads its constraints before the extraction, so the port budgets count from
-  another reference register than in sign-off. One clock leaf reaches 96.1 ps of slew, three pins are over the
-  slew limit, and the VSS drop (1.64%) peaks at a stack of 6 BUFx16f delay buffers after slice 2's trunk clock
-  gate. The flow now balances every copy of a clock mux, reads the ECO's parasitics for both corners and its
-  constraints after them, buffers register clock leaves over 60 ps and builds its delay chains from BUFx4 (commits
-  `42a0973` to `0856e1c`). The top's next layout with these changes reads setup -14.0 ps and hold -8.2 ps at global
-  route (-80.6 and -11.8 ps before) and is routed clean in 49 minutes. Its routed fix stage was stopped during its route; that stage, the ECO
-  passes and the sign-off are still to come.
+- The top's three sign-off misses (`runs/rebuild-bist-axi.rst`, section Top, second layout). `_21252_/B` sees
+  511.9 ps of slew: its net runs 308 um from a BUFx24 in the south band to the north band, 305 um of it on M2 to M4
+  around slice 1 instead of 136 um across it on M7, with no buffer, and the ECO can only size the driver;
+  `input641/Y` (slice 1's `scan_in[4]`, 266 um of M6) is at 337.8 ps at SS. The clock leaf `balance_leaf_3348`
+  reaches 109.1 ps at 4 registers 50 to 57 um east of its driver, because the fix stage buffered only its farthest
+  sinks, on the west. The VSS drop peaks at 1.57% at the trunk buffer after slice 2's clock gate, where that slice's
+  delay chain stands. The fixes belong in the fix stage (a buffer at the middle of such a net's route, a second look
+  at each leaf that it buffers) and in the centre column's grid or placement; none is laid out yet.
+- The flat timing across the hierarchy reads setup -12.6 ps at the slow corner from `core_rst_n` into slice 3's
+  `rst_n_q`, which the slice's timing model meets in sign-off, and -9.2 ps at four of the top's clock gate enables.
+- The routed ECO's detailed route is slow at the top: in the `mbist` pass (207 nets, 1 h 57 min) one worker ran
+  alone for most of each of the passes 3 to 6; which net it held was not found.
 - One slice output (`evt_group`) whose timing model is 33.8 ps earlier than the routed netlist at the slow corner,
   because its output buffer is fed from the `done_valid` port's own net; the fix is a buffer of its own at a later
   placement of the slice.
@@ -80,8 +82,9 @@ Open (each miss also stands in `signoff/pending`):
 - OpenROAD's power gives wrong sequential and clock power on some runs (8.4e17 mW, -3.0e34 mW and -1.9e18 W on a
   database that other runs measure at 21.9 mW); `scripts/power_figures.sh` fails on such a figure.
 - `make signoff` has not been run in one piece from a clean checkout. The slice takes 88 minutes from synthesis to
-  views and 11 minutes to sign off; the top takes about 5 hours from synthesis to GDS (1 h 44 min in its detailed
-  route, most of it at the north-east corner of the west FIFO stack's top SRAM) and 31 minutes to sign off.
+  views and 11 minutes to sign off; the top takes about 5 hours from synthesis to GDS (its second layout: 49 minutes
+  of detailed route, then 4 hours for the routed fix stage, the three ECO passes and the GDS) and 38 minutes to sign
+  off.
 - The hand-off items of the release (IR maps and views of the final databases) wait for the top's last misses.
 
 ## Using the repository
@@ -104,7 +107,7 @@ its placed database, the top on its netlist). It takes about 20 minutes on 15 co
 
 The project needs these tools: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
 Icarus Verilog, Python 3, rumur for the models, and `signoff`, the project's sign-off command, which judges every
-level against the limits in `signoff/`. Only its verdict SIGNOFF PASS is a sign-off, and no level has it yet.
+level against the limits in `signoff/`. Only its verdict SIGNOFF PASS is a sign-off; the slice has it and the top not yet.
 `make signoff` runs it whole at each level and then the project's own scripts (`scripts/signoff_checks.sh`). It has
 not yet been run in one piece from a clean checkout; the first full pass ran its stages one by one, as `runs/`
 records.
