@@ -353,7 +353,9 @@ The whole sign-off run (``signoff run signoff/rstore.toml -j 8 --record``, 37 mi
 
 Setup and hold now pass in every mode and corner (setup +2.8 ps at SS in ``func`` and ``mbist``, +81.9 ps at
 TT, +108.5 ps at FF; hold +2.2 ps at FF, +5.3 ps at TT and +7.6 ps at SS in every mode), and the slack check failed only because the
-pending rows of the first layout's misses had nothing left to fail under; they are removed. Every other check
+pending rows of the first layout's misses had nothing left to fail under; they are removed. With the rows removed,
+``signoff run signoff/rstore.toml --only slack,clocks,electrical,ir -j 8`` (its own output folder) read slack PASS,
+63 of 63 items. Every other check
 passed apart from these three:
 
 .. list-table::
