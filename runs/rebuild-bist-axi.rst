@@ -375,7 +375,8 @@ passed apart from these three:
      - 109.1 ps, 4 of 8,409 pins
      - ``u_clock_root.busy_q[0]`` and three registers beside it (x = 404 to 410 um) on ``balance_leaf_3348``: the fix
        stage gave the leaf's 3 farthest sinks a buffer 35 um west of the driver (BUFx8), which still drives that
-       buffer and these 4 registers 50 to 57 um to its east
+       buffer and these 4 registers 50 to 57 um to its east, over 139 um of wire, 69 um of it on M2 along the registers'
+       row, although the ECO's router is given M4 to M7 for clock nets
    * - VSS static drop
      - 1.57% (11 mV) against 1.5%; VDD passes
      - the trunk buffer after slice 2's trunk clock gate (``u_clock_root_g_slice__2___u_gate_u_icg_trunk0``, 418.7,

@@ -67,7 +67,7 @@ Open (each miss also stands in `signoff/pending`):
   around slice 1 instead of 136 um across it on M7, with no buffer, and the ECO can only size the driver;
   `input641/Y` (slice 1's `scan_in[4]`, 266 um of M6) is at 337.8 ps at SS. The clock leaf `balance_leaf_3348`
   reaches 109.1 ps at 4 registers 50 to 57 um east of its driver, because the fix stage buffered only its farthest
-  sinks, on the west. The VSS drop peaks at 1.57% at the trunk buffer after slice 2's clock gate, where that slice's
+  sinks, on the west, and the leaf runs 69 of its 139 um on M2. The VSS drop peaks at 1.57% at the trunk buffer after slice 2's clock gate, where that slice's
   delay chain stands. The fixes belong in the fix stage (a buffer at the middle of such a net's route, a second look
   at each leaf that it buffers) and in the centre column's grid or placement; none is laid out yet.
 - The flat timing across the hierarchy reads setup -12.6 ps at the slow corner from `core_rst_n` into slice 3's
