@@ -47,6 +47,14 @@ slice_flow=$!
 start_step four_state scripts/four_state_sim.sh
 four_state=$!
 
+# Lint the RTL for signals and pins without a driver or a load
+start_step lint scripts/lint.sh
+lint=$!
+
+# Prove that the clock root's own reset changes no clock
+start_step clock_root_proof scripts/clock_root_proof.sh
+clock_root_proof=$!
+
 finish_step slice_flow "$slice_flow"
 
 # Shift a pattern through every slice chain
@@ -65,6 +73,8 @@ start_step top_early signoff run signoff/rstore.toml -D views=none --early build
 top_early=$!
 
 finish_step four_state "$four_state"
+finish_step lint "$lint"
+finish_step clock_root_proof "$clock_root_proof"
 finish_step slice_scan "$slice_scan"
 finish_step slice_early "$slice_early"
 finish_step top_early "$top_early"

@@ -51,6 +51,10 @@ check scan_top scripts/scan_shift_sim.sh --top build/rstore/final.v build/rstore
 # Simulate both levels with four-state values after reset
 check four_state scripts/four_state_sim.sh
 
+# Lint the RTL and prove the clock root's reset
+check lint scripts/lint.sh
+check clock_root_proof scripts/clock_root_proof.sh
+
 # Time both levels flat, with each copy's extracted parasitics
 check flat_timing scripts/flat_timing.sh --threads "$threads"
 

@@ -54,11 +54,12 @@ their parts, and `runs/power-figures.rst` sets the sign-off power against the pr
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table; two Murphi models; a bit-exact reference model; the
-RTL with its SRAM clock gates, reviewed before it was written (findings SG1 to SG5 in the review table); both
-testbenches, coverage and mutants; constraints for `func`, `shift` and `mbist` at both levels; the physical flow from
-synthesis to GDS at both levels, with a restitch stage for the scan chains and an ECO stage that repairs the routed
-database; the hand-off views (`make handoff`); and the slice's sign-off (SIGNOFF PASS).
+Closed: the specification, the interface and the review table; two Murphi models; a bit-exact reference model; the RTL
+with its SRAM clock gates, reviewed before it was written (findings SG1 to SG5 in the review table); both testbenches,
+coverage and mutants, a lint and a proof that the clock root's own reset changes no clock; constraints for `func`,
+`shift` and `mbist` at both levels; the physical flow from synthesis to GDS at both levels, with a restitch stage for
+the scan chains and an ECO stage that repairs the routed database; the hand-off views (`make handoff`); and the
+slice's sign-off (SIGNOFF PASS).
 
 Open (each miss also stands in `signoff/pending`):
 
@@ -94,19 +95,22 @@ Open (each miss also stands in `signoff/pending`):
 | `make test` | the checks that CI runs (below) |
 | `make model` | the two Murphi protocol models (rumur, outside CI, about 2.5 minutes) |
 | `make bench-slice`, `make bench-top` | every run of a testbench, with a summary |
+| `make lint` | Verilator lint of the RTL with the rules for undriven and unused signals and pins |
+| `make proof` | the SymbiYosys proof that the clock root's own reset changes no clock (`tb/README.rst`) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
 | `make check-floorplan-slice`, `make check-floorplan-top` | the floorplan and scan target check of a placed level |
 | `make final-slice`, `make final-top` | a level through clock tree, routing, fill and GDS (the top needs `make abstract-slice`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and per-mode SDC of both levels in `build/handoff` |
 
-`make test` runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state simulation, the slice flow through placement with
+`make test` runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state simulation,
+the lint and the clock root proof, the slice flow through placement with
 its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan
 and scan check, a shift simulation through every slice chain, and `signoff run --early` at both levels (the slice on
 its placed database, the top on its netlist). It takes about 20 minutes on 15 cores.
 
 The project needs these tools: OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
-Icarus Verilog, Python 3, rumur for the models, and `signoff`, the project's sign-off command, which judges every
+Icarus Verilog, SymbiYosys with ABC, Python 3, rumur for the models, and `signoff`, the project's sign-off command, which judges every
 level against the limits in `signoff/`. Only its verdict SIGNOFF PASS is a sign-off; the slice has it and the top not yet.
 `make signoff` runs it whole at each level and then the project's own scripts (`scripts/signoff_checks.sh`). It has
 not yet been run in one piece from a clean checkout; the first full pass ran its stages one by one, as `runs/`
